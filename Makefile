@@ -37,19 +37,32 @@ early: slice-place top-netlist
 	signoff run $(SIGNOFF_TOP) --early $(TOP_NETLIST) --out build/signoff/early-top
 
 # every level from the sources to GDS, the whole sign-off run of each with its
-# record, the project's own checks and the hand-off views
+# record, the project's own checks and the hand-off views. The slice's
+# sign-off runs beside the top's flow, which reads only the slice's views and
+# GDS; the top's sign-off starts after both, since its levels check reads the
+# slice's run.
+SIGNOFF_SLICE_CORES ?= 6
+SIGNOFF_TOP_CORES ?= 14
 signoff:
 	$(MAKE) --no-print-directory slice-final
 	$(MAKE) --no-print-directory slice-views
-	$(MAKE) --no-print-directory top-views
-	signoff run $(SIGNOFF_SLICE) --record --out build/signoff/tournus_slice; \
+	mkdir -p build/signoff
+	signoff run $(SIGNOFF_SLICE) --record --out build/signoff/tournus_slice -j $(SIGNOFF_SLICE_CORES) \
+		> build/signoff/tournus_slice.log 2>&1 & \
+	job=$$!; \
+	$(MAKE) --no-print-directory top-views; \
+	views=$$?; \
+	wait $$job; \
 	slice=$$?; \
-	signoff run $(SIGNOFF_TOP) --record --out build/signoff/tournus; \
+	tail -40 build/signoff/tournus_slice.log; \
+	test $$views -eq 0 || exit 1; \
+	signoff run $(SIGNOFF_TOP) --record --out build/signoff/tournus -j $(SIGNOFF_TOP_CORES); \
 	top=$$?; \
 	$(MAKE) --no-print-directory scan-check xprop measure measure-activity; \
 	own=$$?; \
 	$(MAKE) --no-print-directory handoff; \
 	handoff=$$?; \
+	echo "make signoff: slice $$slice, top $$top, own checks $$own, hand-off $$handoff (0 is a pass)"; \
 	test $$slice -eq 0 -a $$top -eq 0 -a $$own -eq 0 -a $$handoff -eq 0
 
 # what every landing runs

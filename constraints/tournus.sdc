@@ -47,6 +47,21 @@ if {$mode eq "flow" && !([info exists ::env(TOURNUS_CORNER_SESSION)] && $::env(T
 
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
+# The slice's timing view carries no on-chip variation: write_timing_model
+# ignores set_timing_derate, so each setup and hold arc at a slice input
+# lacks 5% of the slice's capture latency and of its path from the pin
+# (about 170 and 50 ps at FF on the root-port inputs, 11 ps; slice-08). The
+# slice's clock pins get 15 ps more uncertainty for that. Its clock-to-output
+# arcs are cell delays, which the derates above do reach. Flat timing
+# (make measure) reads the slices' netlists and is not given this.
+if {[llength [get_lib_cells -quiet */tournus_slice]] > 0} {
+    set slice_clock_pins [get_pins -quiet u_slice*/clk]
+    if {[llength $slice_clock_pins] != 4} {
+        error "tournus.sdc: [llength $slice_clock_pins] slice clock pins, 4 expected"
+    }
+    set_clock_uncertainty -setup [expr {30 + 15}] $slice_clock_pins
+    set_clock_uncertainty -hold [expr {8 + 15}] $slice_clock_pins
+}
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
@@ -73,14 +88,15 @@ set_load 8 [get_ports -filter "direction == output" fab*]
 set_load 6 [get_ports -filter "direction == output" s_axil_*]
 set_max_transition 200 [current_design]
 set_max_fanout 32 [current_design]
-# timing views are written without a driver on clk, because write_timing_model
-# would count it into every arc
+# Timing views are written without drivers: write_timing_model counts an
+# input's driving cell into each of its arcs, which the top then adds again
+# with its own driver (10 ps of hold on rp_req_sid at FF, slice-08; 25 ps on
+# clk). The views get the slew of such a driver instead.
 if {[info exists ::env(SDC_VIEWS)] && $::env(SDC_VIEWS)} {
-    set driven [all_inputs -no_clocks]
+    set_input_transition 20 [all_inputs]
 } else {
-    set driven [all_inputs]
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $driven
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]

@@ -41,14 +41,15 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x128]
 set_load 4 [all_outputs]
 set_max_transition 200 [current_design]
 set_max_fanout 32 [current_design]
-# timing views are written without a driver on clk, because write_timing_model
-# would count it into every arc
+# Timing views are written without drivers: write_timing_model counts an
+# input's driving cell into each of its arcs, which the top then adds again
+# with its own driver (10 ps of hold on rp_req_sid at FF, slice-08; 25 ps on
+# clk). The views get the slew of such a driver instead.
 if {[info exists ::env(SDC_VIEWS)] && $::env(SDC_VIEWS)} {
-    set driven [all_inputs -no_clocks]
+    set_input_transition 20 [all_inputs]
 } else {
-    set driven [all_inputs]
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $driven
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
@@ -65,7 +66,14 @@ if {$mode eq "shift"} {
     set_input_delay {*}$outside -max 450 $rp_inputs
     set_output_delay {*}$outside -max 500 $rp_outputs
 }
-set_input_delay {*}$outside -min 0 $rp_inputs
+# The flow repairs hold on the root-port inputs 10 ps beyond its margin: their
+# capture registers' leaf wires grow once routed, which took 10 ps of hold
+# there (slice-06: -6.3 ps at FF with a margin of 10). Sign-off's modes hold 0.
+if {$mode eq "flow"} {
+    set_input_delay {*}$outside -min -10 $rp_inputs
+} else {
+    set_input_delay {*}$outside -min 0 $rp_inputs
+}
 set_output_delay {*}$outside -min 0 $rp_outputs
 
 # spine: registered at both ends, up to 460 um apart. The top takes 600 ps for

@@ -40,18 +40,12 @@ define eco_stage
 	rm -f $(dir $(4))$(5)_fast.odb $(dir $(4))$(5)_input.spef $(dir $(4))$(5)_fast.spef $(dir $(4))$(5)_slow.spef
 endef
 
-# top: hold of the bus clocks after global routing, and the ECO on its final
-# database
-TOP_HOLD = $(TOP_RESULTS)/5_1_hold.odb
+# top: both stages run inside the top's route target (flow/top.mk). top-eco
+# runs the ECO again on a final database, into 6_eco.odb, for a look at what
+# it would change; that database is not streamed.
 TOP_ECO = $(TOP_RESULTS)/6_eco.odb
 
-.PHONY: top-hold top-eco
-top-hold:
-	$(MAKE) --no-print-directory $(TOP_HOLD)
-
-$(TOP_HOLD): $(TOP_RESULTS)/5_1_grt.odb $(CORNER_HOLD_SCRIPT) constraints/tournus.sdc
-	$(call corner_stage,$(CORNER_HOLD_SCRIPT),$(TOP_CONFIG),$(TOP_WORK),$<,$@,5_1_hold)
-
+.PHONY: top-eco
 top-eco:
 	$(MAKE) --no-print-directory $(TOP_ECO)
 

@@ -36,12 +36,17 @@ top-route: top-cts
 	$(MAKE) --no-print-directory $(TOP_ROUTED)
 
 # Global routing, then the bus hold stage of flow/eco.mk (one corner a
-# session, so the bus clocks' hold is repaired too), then detailed routing.
-$(TOP_ROUTED): $(TOP_CTS) $(TOP_ROUTE_HOOKS) flow/scripts/corner_hold.tcl constraints/tournus.sdc
+# session, so the bus clocks' hold is repaired too), then detailed routing,
+# then the ECO stage of flow/eco.mk on the routed database (one corner a
+# session on extracted parasitics) for the hold and slew that routing leaves.
+# The final stage fills, reports and streams the ECO's database.
+$(TOP_ROUTED): $(TOP_CTS) $(TOP_ROUTE_HOOKS) flow/scripts/corner_hold.tcl flow/scripts/eco_route.tcl constraints/tournus.sdc
 	$(call orfs,$(TOP_CONFIG),$(TOP_WORK),do-5_1_grt)
 	cp $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt_flow.odb
 	$(call corner_stage,$(CORNER_HOLD_SCRIPT),$(TOP_CONFIG),$(TOP_WORK),$(TOP_RESULTS)/5_1_grt_flow.odb,$(TOP_RESULTS)/5_1_grt.odb,5_1_hold)
 	$(call orfs,$(TOP_CONFIG),$(TOP_WORK),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_flow.odb
+	$(call eco_stage,$(TOP_CONFIG),$(TOP_WORK),$(TOP_RESULTS)/5_route_flow.odb,$(TOP_RESULTS)/5_route.odb,5_4_eco)
 
 # fill, the final report and the GDS with the slice's layout merged in
 top-final: top-route

@@ -49,11 +49,12 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 # layout, where the hold cells of the context-cache paths (HB4xp67, 100 ps
 # each at SS) sat on the setup path; repair keeps that much in hand.
 export SETUP_SLACK_MARGIN = 25
-# Hold on the root-port inputs read +10 ps at global route and -3.7 ps in the
-# final report (-6.3 ps in sign-off, slice-06): the capture registers' leaf
-# wires grew once routed. Repair keeps 20 ps in hand at the fast corner, and
-# the top's flat timing reads 4 to 6 ps worse inside the block than alone.
-export HOLD_SLACK_MARGIN = 20
+# Hold: repair keeps 10 ps in hand at the fast corner. A margin of 20 held
+# the root-port inputs (slice-06 read -6.3 ps there in sign-off with 10) but
+# also buffered about 5,400 scan hops, +3,441 cells and 1.9 points of
+# utilization (slice-08). The root-port inputs get their extra 10 ps from the
+# flow mode of the SDC instead.
+export HOLD_SLACK_MARGIN = 10
 export PRE_CTS_TCL = $(TOURNUS_ROOT)/flow/slice/clock_pre.tcl
 export POST_CTS_TCL = $(TOURNUS_ROOT)/flow/slice/clock_post.tcl
 
