@@ -6,7 +6,8 @@ it, and each row below is a fault that such a case showed. Rows R1 to R12 come
 from the first review and R13 to R17 from a second review of the corrected
 plan. The plan (Tournus-SPC design plan) has been corrected for every row.
 Rows F1 to F11 come from the first full pass through layout and sign-off
-(runs slice-06 and top-03), and are listed under Closure below.
+(runs slice-06 and top-03), and F12 from flat timing of slice-08 and top-04;
+they are listed under Closure below.
 Testbench runs are named by their ``+test=`` argument.
 
 .. list-table::
@@ -225,7 +226,7 @@ Closure
        ``axil_clk_out``, and no stage repaired those paths.
      - high
      - A hold stage after global routing loads one corner a session
-       (``flow/scripts/corner_hold.tcl``, ``make top-hold``), repairs hold
+       (``flow/scripts/corner_hold.tcl``, inside ``make top-route``), repairs hold
        at FF and at SS and times both corners again. The exception stays
        only in the two-corner sessions, where the SDC states why.
      - the stage's reports, sign-off timing of the top (top-04)
@@ -300,3 +301,16 @@ Closure
      - medium
      - It is the closing run of the closure work.
      - the closing run, named in the README
+   * - F12
+     - The slice's timing views read hold at the slice's inputs up to 21 ps
+       better than flat timing: ``write_timing_model`` counted the SDC's
+       driving cell of each input into its arcs, which the top then added
+       again with its own driver, and it leaves out ``set_timing_derate``.
+       The top read ``rp3_req_sid[1]`` at +6.1 ps where flat timing read
+       -12.1 ps at FF (slice-08, top-04).
+     - high
+     - The views are written with an input transition in place of the
+       drivers, and the top's SDC gives the slices' clock pins 15 ps more
+       uncertainty for the 5% derate that the views leave out. The top then
+       reads -15.4 ps there and repairs it.
+     - ``make measure`` boundary hold (flat), sign-off timing of the top

@@ -110,7 +110,7 @@ the ASAP7 platform, OpenSTA (`sta`), Icarus Verilog, KLayout, and rumur
 | `make model` | the two Murphi protocol models (outside ci, about 8 minutes) |
 | `make slice-final`, `make slice-views` | the slice from synthesis to GDS, then its LEF and one Liberty view and SPEF a corner |
 | `make top-final`, `make top-views` | the top to GDS with the slice's GDS merged in, then its views |
-| `make top-hold`, `make top-eco`, `make slice-eco` | the one-corner stages of `flow/eco.mk`: bus hold after global routing (part of `make top-route`), and the ECO on a routed database |
+| `make top-eco`, `make slice-eco` | the ECO stage of `flow/eco.mk` (one corner a session) on a final database, into `6_eco.odb`; the top's route runs the bus hold stage after global routing and this ECO stage after detailed routing itself |
 | `make handoff` | the views of both levels for integration in `build/handoff`, listed in `doc/integration.rst` |
 | `make signoff` | every level from the sources to GDS, the whole `signoff` run of each with `--record`, the project's own checks, and the hand-off views |
 | `make scan-check`, `make xprop`, `make measure` | the project's own checks on the final layouts |
