@@ -55,12 +55,12 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # arcs are cell delays, which the derates above do reach. Flat timing
 # (make measure) reads the slices' netlists and is not given this.
 if {[llength [get_lib_cells -quiet */tournus_slice]] > 0} {
-    set slice_clock_pins [get_pins -quiet u_slice*/clk]
-    if {[llength $slice_clock_pins] != 4} {
-        error "tournus.sdc: [llength $slice_clock_pins] slice clock pins, 4 expected"
+    set slice_view_clock_pins [get_pins -quiet u_slice*/clk]
+    if {[llength $slice_view_clock_pins] != 4} {
+        error "tournus.sdc: [llength $slice_view_clock_pins] slice clock pins, 4 expected"
     }
-    set_clock_uncertainty -setup [expr {30 + 15}] $slice_clock_pins
-    set_clock_uncertainty -hold [expr {8 + 15}] $slice_clock_pins
+    set_clock_uncertainty -setup [expr {30 + 15}] $slice_view_clock_pins
+    set_clock_uncertainty -hold [expr {8 + 15}] $slice_view_clock_pins
 }
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
