@@ -25,7 +25,7 @@ slice-place:
 SLICE_CTS = $(SLICE_RESULTS)/4_cts.odb
 SLICE_ROUTED = $(SLICE_RESULTS)/5_route.odb
 SLICE_CTS_HOOKS = flow/slice/clock_pre.tcl flow/slice/clock_post.tcl flow/slice/figures.tcl \
-	flow/scripts/post_cts.tcl flow/scripts/supply_connect.tcl
+	flow/scripts/post_cts.tcl flow/scripts/supply_connect.tcl flow/scripts/clock_leaf_repeaters.tcl
 SLICE_ROUTE_HOOKS = flow/scripts/supply_connect.tcl flow/slice/route_layers.tcl
 
 slice-cts: slice-place

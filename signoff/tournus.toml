@@ -1,10 +1,16 @@
 include = ["signoff/tournus.limits.toml", "signoff/tournus.sources.toml"]
 design = "designs/tournus.json"
 
+# build folders, which a run in another folder overrides with -D
+[vars]
+slice_work = "build/flow_slice"
+slice_views = "build/flow_slice/views"
+top_work = "build/flow_top"
+
 [files]
-synth = "build/flow_top/results/asap7/tournus/base/1_2_yosys.v"
-odb = "build/flow_top/results/asap7/tournus/base/6_final.odb"
-gds = "build/flow_top/results/asap7/tournus/base/6_final.gds"
+synth = "$top_work/results/asap7/tournus/base/1_2_yosys.v"
+odb = "$top_work/results/asap7/tournus/base/6_final.odb"
+gds = "$top_work/results/asap7/tournus/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -32,9 +38,9 @@ model = ["tb/macros/fakeram7_256x32.sv"]
 
 [[macro]]
 name = "tournus_slice"
-lef = "build/flow_slice/views/tournus_slice.lef"
-gds = "build/flow_slice/results/asap7/tournus_slice/base/6_final.gds"
-lib = { slow = "build/flow_slice/views/tournus_slice_slow.lib", typical = "build/flow_slice/views/tournus_slice_typ.lib", fast = "build/flow_slice/views/tournus_slice_fast.lib" }
+lef = "$slice_views/tournus_slice.lef"
+gds = "$slice_work/results/asap7/tournus_slice/base/6_final.gds"
+lib = { slow = "$slice_views/tournus_slice_slow.lib", typical = "$slice_views/tournus_slice_typ.lib", fast = "$slice_views/tournus_slice_fast.lib" }
 
 [[allow]]
 what = "constant_output"

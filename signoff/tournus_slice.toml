@@ -1,10 +1,14 @@
 include = "signoff/tournus_slice.limits.toml"
 design = "designs/tournus_slice.json"
 
+# build folder, which a run in another folder overrides with -D
+[vars]
+slice_work = "build/flow_slice"
+
 [files]
-synth = "build/flow_slice/results/asap7/tournus_slice/base/1_2_yosys.v"
-odb = "build/flow_slice/results/asap7/tournus_slice/base/6_final.odb"
-gds = "build/flow_slice/results/asap7/tournus_slice/base/6_final.gds"
+synth = "$slice_work/results/asap7/tournus_slice/base/1_2_yosys.v"
+odb = "$slice_work/results/asap7/tournus_slice/base/6_final.odb"
+gds = "$slice_work/results/asap7/tournus_slice/base/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -37,6 +37,12 @@ proc fast_arrival {pin_name} {
     return [expr {[dict get [::clock_arrival::at_vertex $vertex rise] clk fast] * 1e12}]
 }
 
+# clock pins far from their leaf's driver (the gated skid tree reached 96 um
+# in slice-09) get a repeater halfway to them
+source [file join [file dirname [info script]] ../scripts/clock_leaf_repeaters.tcl]
+clock_leaf_repeaters 65 BUFx12_ASAP7_75t_SL
+estimate_parasitics -placement
+
 # banks: a buffer beside each clock pin, fed from the ungated net whose
 # arrival puts the pin 30 ps ahead of the mean register at the fast corner.
 # The lead covers most of the 50 ps hold of the bank inputs, and costs the
