@@ -11,3 +11,6 @@ top-03-route,2026-12-22,tournus,6_final,39.2,0,-178.8,0,0,10006,121702,70.1,own 
 slice-07-route,2026-12-23,tournus_slice,5_2_route (stopped),25.3,0,n/a,0,3176 (pass 1 at 80%),n/a,19645,n/a,frozen outline; density 0.45; M7 pins at 2.7 um; stopped in detailed routing for slice-08 (10567 markers after pass 0)
 slice-08-route,2026-12-23,tournus_slice,6_final,30.3,0,14.2,0,0,30383,19645,55.9,7570d9f; global-route reserve on M2 to M4; detailed route 2 h 44 min; 3441 more repair buffers than slice-06 from the 20 ps hold margin
 top-04-route,2026-12-23,tournus,6_final,-27.0,-27.0,-3.9,0,0,10337,125125,70.4,78a1c91; WNS and TNS from the flow report, which loads both corners (one bus path); frozen outline on slice-08's final views; bus hold stage; lockup latch; signoff hold 1 scan hop at FF; slew 9 pins; IR VDD 1.13% VSS 1.29%; flat skew 94.8 ps at SS
+slice-09-route,2026-12-23,tournus_slice,6_final,25.4,0,3.0,0,0,27725,19645,54.4,b00a4ab; hold margin 10 ps and 20 ps on root-port inputs; detailed route 1 h 56 min; signoff FAIL on clock slew at TT 70.7 ps (gated skid tree leaves to 96 um)
+top-05-route,2026-12-23,tournus,6_final,6.2,0,8.0,0,0,10448,125125,n/a,887c248; slice-08 views without input drivers; ECO stage in route; signoff FAIL on port skew 50.96 ps only (plus obsolete pending rows); flat boundary hold -4.0 ps
+top-07-clock,2026-12-23,tournus,4_1_cts (stopped),n/a,n/a,n/a,n/a,n/a,n/a,125125,n/a,port registers re-hung at the tree stage made port skew worse (taps near the east spine all late); change withdrawn
