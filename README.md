@@ -21,13 +21,19 @@ pins on the north, south and west edges. `runs/tournus_slice.png` shows the
 slice of run slice-08, with its four window banks in two columns and the
 logic in the channel between them.
 
-**Status: the slice is signed off (SIGNOFF PASS, run slice-08c); the top is
-not.** The slice has been rebuilt at the frozen outline (slice-08) and its
-whole `signoff` run passes every check. The top has been rebuilt at its
-frozen outline against slice-08's final views (top-04); its hold misses
-fell to one scan hop of -3.9 ps at FF, slew to 9 pins, and its IR drop to
-1.29% against 1.9%. Each open item stands in `signoff/pending` with its
-figure.
+**Status: neither level is signed off on its latest run.** The slice was
+signed off at slice-08c (SIGNOFF PASS). Its rebuild with the lower hold
+margin (slice-09: 27,725 cells, 54.41% utilization, detailed route 1 h 56
+min) passes every sign-off check but clocks: 70.7 ps of clock slew at TT on
+four registers of the gated skid tree, whose repeater fix
+(`flow/scripts/clock_leaf_repeaters.tcl`) is in the flow and is being built
+as slice-10. The top, rebuilt against corrected slice views with its ECO
+stage in the route (top-05), passes slack (+6.2 ps setup at SS, +8.0 ps
+hold), electrical, IR (1.29%), DRC, LVS and levels, and fails only port
+skew: 50.96 ps against 50 ps on one spine port register. `make signoff`
+has not yet run from a clean checkout. Each open item stands in
+`signoff/pending` with its figure; the runs are recorded in
+`runs/slice-09-route.rst` and `runs/top-05-route.rst`.
 
 ## RTL freeze
 
