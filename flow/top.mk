@@ -22,7 +22,7 @@ top-place:
 TOP_PLACED = $(TOP_RESULTS)/3_place.odb
 TOP_CTS = $(TOP_RESULTS)/4_cts.odb
 TOP_ROUTED = $(TOP_RESULTS)/5_route.odb
-TOP_CTS_HOOKS = flow/top/clock_pre.tcl flow/top/clock_post.tcl flow/top/clock_view.tcl flow/top/figures.tcl \
+TOP_CTS_HOOKS = flow/top/clock_pre.tcl flow/top/clock_post.tcl flow/top/clock_fix.tcl flow/top/clock_view.tcl flow/top/figures.tcl \
 	flow/scripts/post_cts.tcl flow/top/supply_connect.tcl
 TOP_ROUTE_HOOKS = flow/top/supply_connect.tcl
 

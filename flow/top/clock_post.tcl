@@ -94,6 +94,13 @@ proc hang_clock_pin {pin_name corner target master delay offset reach name} {
         $pin_name [$tap_net getName] $arrival $corner $target]
 }
 
+# the builder's tree corrected where its geometry fails (clock_fix.tcl)
+source [file join [file dirname [info script]] clock_fix.tcl]
+clock_fix_branch_buffers 90
+clock_fix_far_registers 50
+estimate_parasitics -placement
+clock_fix_late_subtrees 25 150
+
 # slices: each pin early by the slice's own insertion as its view gives it
 # (midway between the view's least and greatest), so that the slice's
 # registers meet the mean register of the top at the slow corner. The four
