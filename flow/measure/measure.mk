@@ -22,7 +22,7 @@ MEASURE_TOP_SPEF_FF ?= $(TOP_RESULTS)/6_final.spef
 
 # Reports of earlier inputs are removed first, so that the summary shows a
 # figure that can't be measured now as missing. The activity is kept.
-MEASURE_REPORTS = $(MEASURE)/timing_* $(MEASURE)/cells_* $(MEASURE)/ir_* $(MEASURE)/sources_*
+MEASURE_REPORTS = $(MEASURE)/timing_* $(MEASURE)/cells_* $(MEASURE)/ir_* $(MEASURE)/sources_* $(MEASURE)/stitched_*
 measure:
 	rm -rf $(MEASURE_REPORTS)
 	$(MAKE) --no-print-directory -k measure-timing measure-cells measure-ir; \
@@ -64,14 +64,26 @@ measure-timing: $(MEASURE_FLAT) $(MEASURE_SLICE_TIMING)
 measure-slice-timing: $(MEASURE_SLICE_TIMING)
 
 .SECONDEXPANSION:
+
+# nets that cross into a slice, with the top's and the copy's parasitics in
+# one network each
+MEASURE_COPIES = u_slice0 u_slice1 u_slice2 u_slice3
+$(MEASURE)/stitched_%.spef: flow/measure/stitch_spef.py $$(MEASURE_TOP_SPEF_$$*) $$(MEASURE_SLICE_SPEF_$$*)
+	mkdir -p $(MEASURE)
+	python3 flow/measure/stitch_spef.py $(MEASURE_TOP_SPEF_$*) $(MEASURE_SLICE_SPEF_$*) $@.part \
+		--copies $(MEASURE_COPIES)
+	mv $@.part $@
+
 $(MEASURE)/timing_flat_%.txt: flow/measure/timing_session.tcl constraints/tournus.sdc $(MEASURE)/liberty_SS.list \
 		$(MEASURE_SLICE_NETLIST) $(MEASURE_TOP_NETLIST) \
-		$$(MEASURE_SLICE_SPEF_$$(call measure_corner,$$*)) $$(MEASURE_TOP_SPEF_$$(call measure_corner,$$*))
+		$$(MEASURE_SLICE_SPEF_$$(call measure_corner,$$*)) $$(MEASURE_TOP_SPEF_$$(call measure_corner,$$*)) \
+		$(MEASURE)/stitched_$$(call measure_corner,$$*).spef
 	MEASURE_VIEW=flat MEASURE_MODE=$(call measure_mode,$*) MEASURE_CORNER=$(call measure_corner,$*) \
 	MEASURE_LIBERTY="$$(cat $(MEASURE)/liberty_$(call measure_corner,$*).list)" \
 	MEASURE_TOP_NETLIST=$(MEASURE_TOP_NETLIST) MEASURE_SLICE_NETLIST=$(MEASURE_SLICE_NETLIST) \
 	MEASURE_TOP_SPEF=$(MEASURE_TOP_SPEF_$(call measure_corner,$*)) \
-	MEASURE_SLICE_SPEF=$(MEASURE_SLICE_SPEF_$(call measure_corner,$*)) MEASURE_REPORT=$@ \
+	MEASURE_SLICE_SPEF=$(MEASURE_SLICE_SPEF_$(call measure_corner,$*)) \
+	MEASURE_STITCHED_SPEF=$(MEASURE)/stitched_$(call measure_corner,$*).spef MEASURE_REPORT=$@ \
 	sta -no_splash -threads $(MEASURE_THREADS) -exit flow/measure/timing_session.tcl > $(basename $@).log 2>&1 \
 		|| { tail -5 $(basename $@).log; exit 1; }
 	cat $@
@@ -207,7 +219,8 @@ $(MEASURE)/ir_top.txt: flow/measure/ir_drop.tcl $(MEASURE_TOP_ODB) $(MEASURE_TOP
 # Each script must fail on a bad input: a slice netlist whose clock port
 # drives nothing, the top's SPEF read for the slice, a database before
 # placement, a power table with a short line, a top without its feed points,
-# a workload log without its power window, and no reports at all.
+# a workload log without its power window, no reports at all, and a slice
+# SPEF without one of its port nets for the stitcher.
 MEASURE_SELFTEST = $(MEASURE)/selftest
 measure_fails = if $(2) > $(MEASURE_SELFTEST)/$(1).log 2>&1; then \
 		echo "selftest $(1): passed on a bad input"; exit 1; \
@@ -237,6 +250,7 @@ measure-selftest: $(MEASURE)/liberty_SS.list
 		$(MEASURE_SELFTEST)/activity/virus_$(MEASURE_SCALE).saif MEASURE_ACTIVITY=$(MEASURE_SELFTEST)/activity)
 	$(call measure_fails,no_reports,python3 flow/measure/summary.py flow/measure/limits.txt $(MEASURE_SELFTEST)/empty \
 		signoff/pending)
+	sh tests/measure/stitch_spef_bad_input.sh $(MEASURE_TOP_SPEF_SS) $(MEASURE_SLICE_SPEF_SS)
 
 # a level's netlist and estimated SPEF from an earlier stage, for example
 # make measure-stage MEASURE_STAGE_ODB=build/flow_top/results/asap7/tournus/base/4_cts.odb

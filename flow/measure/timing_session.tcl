@@ -11,6 +11,9 @@ foreach name {MEASURE_LIBERTY MEASURE_SLICE_NETLIST MEASURE_SLICE_SPEF} {
         error "timing_session: $name is not set"
     }
 }
+if {$view eq "flat" && (![info exists ::env(MEASURE_STITCHED_SPEF)] || $::env(MEASURE_STITCHED_SPEF) eq "")} {
+    error "timing_session: MEASURE_STITCHED_SPEF is not set"
+}
 file mkdir $details
 set figures {}
 proc figure {name value} {
@@ -57,6 +60,11 @@ if {$view eq "flat"} {
     foreach copy $copies {
         read_spef -path $copy $::env(MEASURE_SLICE_SPEF)
     }
+
+    # the top's and the slice's SPEF each hold one part of a net that crosses
+    # into a slice, and the stitched file, read last, replaces both parts
+    # with one network
+    read_spef $::env(MEASURE_STITCHED_SPEF)
 } else {
     read_spef $::env(MEASURE_SLICE_SPEF)
 }
@@ -75,14 +83,14 @@ if {$view eq "flat"} {
         set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SE"]
     }
     read_spef $::env(MEASURE_TOP_SPEF)
+    read_spef $::env(MEASURE_STITCHED_SPEF)
 } else {
     source constraints/tournus_slice.sdc
     read_spef $::env(MEASURE_SLICE_SPEF)
 }
 
-# A driver with loads and no parasitics fails the session. Nets that cross
-# into a slice are annotated on each side of its pins, so the top's part
-# shows as partial; they are counted only.
+# A driver with loads and no parasitics fails the session. A partially
+# annotated driver is counted only.
 report_parasitic_annotation -report_unannotated > $details/annotation.rpt
 set unannotated ""
 set partial ""

@@ -1,22 +1,7 @@
-# Corrections to the top's register tree, made after the tree builder and
-# before the slices, the bus gate and the memories are hung on it
-# (clock_post.tcl sources this file and calls the three procedures in turn:
-# clock_fix_branch_buffers, clock_fix_far_registers, clock_fix_late_subtrees).
-#
-# top-06 (routed, sign-off's SS extraction) showed three faults of the
-# builder's tree, all in its geometry:
-# - g_spine[2].u_spine_port.spine_cpl_valid hung on a leaf 98 um away; its
-#   clock arrived 21 ps after that leaf's other registers and its clock slew
-#   at TT was 76 ps against 60.
-# - clkbuf_3_0_0_clk_regs stood at x = 129 um and drove 13 leaf buffers
-#   94 to 130 um away at x = 50 to 72 um: 8 of their inputs read a slew of
-#   0.200 to 0.212 ns against 0.2.
-# - the leaves of the east spine ports (x = 370 to 457 um) hung from level-3
-#   buffers at x = 187 um through two wire repeaters, and their registers
-#   came 40 to 48 ps after the mean of the port registers (limit 50).
-#
-# Each procedure works on the ungated tree below the clk port, which
-# clock_post.tcl's ungated_clock_nets returns, and prints what it changed.
+# The builder places its branch buffers on a regular tree over a register
+# band that is dense in the west, so some leaves hang far from their branch
+# and the east spine ports come late (runs/top-08-clock.rst). These repairs
+# run after the tree, ahead of the slices, the bus gate and the memories.
 
 proc clock_fix_is_buffer {inst} {
     return [string match BUF* [[$inst getMaster] getName]]

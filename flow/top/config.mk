@@ -73,7 +73,8 @@ export SCAN_EAST_FIRST = 1
 # The top's registers lie in a band 500 um long, and the builder feeds the
 # east spine ports from a level-3 branch placed 100 to 200 um west of them,
 # so their leaves come 50 to 80 ps after the rest. A buffer distance of 60 um
-# narrowed the top's own spread at SS after the tree from 112 to 101 ps.
+# narrowed the top's own spread at SS after the tree from 112 to 101 ps, and
+# clock_fix.tcl corrects the rest after the tree.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 60 \
   -buf_list BUFx12_ASAP7_75t_SL -root_buf BUFx12_ASAP7_75t_SL -dont_use_dummy_load
 export PRE_CTS_TCL = $(TOP_FLOW)/clock_pre.tcl
