@@ -40,7 +40,8 @@ top-route: top-cts
 # then the ECO stage of flow/eco.mk on the routed database (one corner a
 # session on extracted parasitics) for the hold and slew that routing leaves.
 # The final stage fills, reports and streams the ECO's database.
-$(TOP_ROUTED): $(TOP_CTS) $(TOP_ROUTE_HOOKS) flow/scripts/corner_hold.tcl flow/scripts/eco_route.tcl constraints/tournus.sdc
+$(TOP_ROUTED): $(TOP_CTS) $(TOP_ROUTE_HOOKS) flow/scripts/corner_hold.tcl flow/scripts/eco_route.tcl \
+		flow/scripts/port_clock_eco.tcl constraints/tournus.sdc
 	$(call orfs,$(TOP_CONFIG),$(TOP_WORK),do-5_1_grt)
 	cp $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt_flow.odb
 	$(call corner_stage,$(CORNER_HOLD_SCRIPT),$(TOP_CONFIG),$(TOP_WORK),$(TOP_RESULTS)/5_1_grt_flow.odb,$(TOP_RESULTS)/5_1_grt.odb,5_1_hold)
