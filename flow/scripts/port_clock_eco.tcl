@@ -102,6 +102,7 @@ proc port_clock_eco {corner margin reach} {
 
     set limit [ord::microns_to_dbu $reach]
     set moved 0
+    set sources {}
     dict for {name arrival} $arrivals {
         if {abs($arrival - $mean) <= $margin} {
             continue
@@ -139,9 +140,27 @@ proc port_clock_eco {corner margin reach} {
         }
         $iterm disconnect
         $iterm connect $best
+        lappend sources $net
         puts [format "port_clock_eco: %s at %+.1f ps from %s to %s, about %+.1f ps" $name [expr {$arrival - $mean}] \
             [$net getName] [$best getName] $best_offset]
         incr moved
+    }
+
+    # a leaf left without loads goes, with its buffer: the router stops on a
+    # net that has a driver alone (DRT-0222)
+    foreach net [lsort -unique $sources] {
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr loads
+            }
+        }
+        if {$loads == 0} {
+            set buffer [[$net getFirstOutput] getInst]
+            puts "port_clock_eco: [$buffer getName] drives nothing now and is removed"
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $net
+        }
     }
     return $moved
 }
