@@ -6,8 +6,9 @@ it, and each row below is a fault that such a case showed. Rows R1 to R12 come
 from the first review and R13 to R17 from a second review of the corrected
 plan. The plan (Tournus-SPC design plan) has been corrected for every row.
 Rows F1 to F11 come from the first full pass through layout and sign-off
-(runs slice-06 and top-03), and F12 from flat timing of slice-08 and top-04;
-they are listed under Closure below.
+(runs slice-06 and top-03), F12 from flat timing of slice-08 and top-04,
+and F13 and F14 from the top's port skew (top-05 to top-08) and flat timing of
+top-05; they are listed under Closure below.
 Testbench runs are named by their ``+test=`` argument.
 
 .. list-table::
@@ -314,3 +315,24 @@ Closure
        uncertainty for the 5% derate that the views leave out. The top then
        reads -15.4 ps there and repairs it.
      - ``make measure`` boundary hold (flat), sign-off timing of the top
+   * - F13
+     - The tree builder placed the top's branch buffers on a regular tree
+       over a register band that is dense in the west. One port register
+       hung 98 um from its leaf, the east spine ports hung two wire
+       repeaters deep, and 13 leaves took 0.212 ns of slew from a branch
+       130 um away. Port skew read 50.96 ps (top-05) and 64.5 ps (top-06).
+     - high
+     - ``flow/top/clock_fix.tcl`` moves far branch buffers and far
+       registers and re-taps late subtrees after the tree, and
+       ``flow/scripts/port_clock_eco.tcl`` moves the port registers still
+       over 25 ps from the port mean to a nearer leaf in the ECO.
+     - ``runs/top-08-clock.rst``, sign-off clocks of the top
+   * - F14
+     - Flat timing kept only the slice's part of every net that crosses
+       into a slice (0.4 fF of 10.6 fF at ``input267/Y``), so data into the
+       slices arrived early and flat hold read -4.0 ps where the levels
+       passed.
+     - medium
+     - ``flow/measure/stitch_spef.py`` joins both parts of each such net
+       into one network, read last in each flat session.
+     - ``make measure`` flat and boundary hold, ``make measure-selftest``

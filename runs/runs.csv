@@ -14,3 +14,5 @@ top-04-route,2026-12-23,tournus,6_final,-27.0,-27.0,-3.9,0,0,10337,125125,70.4,7
 slice-09-route,2026-12-23,tournus_slice,6_final,25.4,0,3.0,0,0,27725,19645,54.4,b00a4ab; hold margin 10 ps and 20 ps on root-port inputs; detailed route 1 h 56 min; signoff FAIL on clock slew at TT 70.7 ps (gated skid tree leaves to 96 um)
 top-05-route,2026-12-23,tournus,6_final,6.2,0,8.0,0,0,10448,125125,n/a,887c248; slice-08 views without input drivers; ECO stage in route; signoff FAIL on port skew 50.96 ps only (plus obsolete pending rows); flat boundary hold -4.0 ps
 top-07-clock,2026-12-23,tournus,4_1_cts (stopped),n/a,n/a,n/a,n/a,n/a,n/a,125125,n/a,port registers re-hung at the tree stage made port skew worse (taps near the east spine all late); change withdrawn
+slice-10-route,2026-12-23,tournus_slice,6_final,27.5,0,3.8,0,0,27634,19645,54.4,5df79c0; clock-leaf repeaters; detailed route 2 h 0 min; clock slew at TT 42.9 ps (was 70.7); signoff FAIL only on the stale pending row of clocks (removed in 796207c)
+top-08-clock,2026-12-23,tournus,5_route (ECO stopped),n/a,n/a,n/a,0,103 (ECO route),n/a,125125,n/a,867888a; clock_fix.tcl on top-06's placement; port registers at SS -42.1/+55.0 ps about their mean on the extracted routed layout (top-06 -31.0/+68.9); clock pin slew at TT 37.2 ps; ECO route stuck at 103 markers

@@ -22,15 +22,15 @@ tournus_slice,bench_hit_latency_cycles,6
 tournus_slice,bench_inv_ack_cycles,4
 tournus_slice,bench_power_from_ns,7463
 tournus_slice,bench_power_to_ns,23110
-tournus_slice,cell_area_um2,4656.46
+tournus_slice,cell_area_um2,4650.32
 tournus_slice,core_area_um2,19004.4
 tournus_slice,die_area_um2,19644.9
 tournus_slice,excepted_endpoints,0
 tournus_slice,exceptions,2
-tournus_slice,hold_slack_ns,0.002969
+tournus_slice,hold_slack_ns,0.003755
 tournus_slice,period_ns,1
-tournus_slice,power_mw,31.7767
-tournus_slice,setup_slack_ns,0.025431
+tournus_slice,power_mw,31.7687
+tournus_slice,setup_slack_ns,0.027535
 tournus_slice,synth_cells,22596
 tournus_slice,timed_endpoints,37296
-tournus_slice,wire_length_um,260508
+tournus_slice,wire_length_um,260385

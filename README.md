@@ -21,19 +21,19 @@ pins on the north, south and west edges. `runs/tournus_slice.png` shows the
 slice of run slice-08, with its four window banks in two columns and the
 logic in the channel between them.
 
-**Status: neither level is signed off on its latest run.** The slice was
-signed off at slice-08c (SIGNOFF PASS). Its rebuild with the lower hold
-margin (slice-09: 27,725 cells, 54.41% utilization, detailed route 1 h 56
-min) passes every sign-off check but clocks: 70.7 ps of clock slew at TT on
-four registers of the gated skid tree, whose repeater fix
-(`flow/scripts/clock_leaf_repeaters.tcl`) is in the flow and is being built
-as slice-10. The top, rebuilt against corrected slice views with its ECO
-stage in the route (top-05), passes slack (+6.2 ps setup at SS, +8.0 ps
-hold), electrical, IR (1.29%), DRC, LVS and levels, and fails only port
-skew: 50.96 ps against 50 ps on one spine port register. `make signoff`
-has not yet run from a clean checkout. Each open item stands in
-`signoff/pending` with its figure; the runs are recorded in
-`runs/slice-09-route.rst` and `runs/top-05-route.rst`.
+**Status: neither level is signed off on its latest run.** The slice of
+run slice-10 (27,634 cells, 54.38% utilization, detailed route 2 h 0 min)
+passes every sign-off check: the clock-leaf repeaters took its clock slew at
+TT from 70.7 ps to 42.9 ps, and its verdict failed only on the pending row
+of that miss, since removed (`runs/slice-10-route.rst`). The top's port
+skew (50.96 ps in top-05, 64.5 ps in top-06, limit 50 ps) comes from the
+tree builder's geometry; `flow/top/clock_fix.tcl` repairs the east spine
+ports and the long branches after the tree (top-08, `runs/top-08-clock.rst`),
+and `flow/scripts/port_clock_eco.tcl` moves the port registers still far
+from the mean in the ECO. Run top-09, the top against slice-10 with both,
+is routed and its sign-off has not yet been read. `make signoff` has not
+yet run from a clean checkout. Each open item stands in `signoff/pending`
+with its figure.
 
 ## RTL freeze
 
@@ -143,20 +143,19 @@ open, `signoff/pending` says why.
 ## Open items
 
 `signoff/pending` lists every open sign-off item with its figure. The runs
-that decide them are described in runs/ (`slice-08-route.rst`,
-`top-04-route.rst`, `top-ir-split.rst`). Open now:
+that decide them are described in runs/. Open now:
 
-- the top's last hold miss (one scan hop, -3.9 ps at FF) and nine slew pins
-  (worst 0.2247 ns): the ECO stage (`make top-eco`) has not been run on
-  top-04, and its output would still need its own GDS step;
-- flat hold at FF, -12.1 ps on root-port inputs into the slices, which the
-  top reads as met against the slice's timing view;
-- the top's own tree spreads its registers over about 70 ps at SS once
-  routed (the east spine ports hang on a branch placed west of them), which
-  leaves the flat skew at 94.8 ps against 100 ps;
-- the slice's utilization (55.86%) and cells (30,383) are over the plan,
-  because the 20 ps hold margin also buffered the scan hops;
-- the own IR estimate at 1.25 times has been run on the slice of slice-08c
-  (VDD 0.421%, VSS 0.367%) but not yet on top-04;
+- the top's port skew: two attempts recorded (top-07 re-hang at the tree
+  stage, withdrawn; top-08 tree corrections, -42.1/+55.0 ps about the port
+  mean on its routed layout), the third (the ECO's port register moves)
+  runs in top-09;
+- the ECO's detailed route of top-08 stuck at 103 spacing markers between
+  clock wires and the rails; the ECO now routes the nets in the markers
+  again, and top-09's ECO routed clean at its first attempt;
+- flat timing with the stitched boundary nets (`flow/measure/stitch_spef.py`)
+  read +8.0 ps of hold and +22.2 ps across the boundary on slice-08 and
+  top-05 (FF, func); the whole of `make measure` has not yet run on
+  slice-10 and a top against it;
 - `make signoff` has not yet run whole from a clean checkout, and release
-  1.0 has not been made; `doc/integration.rst` still quotes top-03's figures.
+  1.0 has not been made; `doc/integration.rst` still quotes top-03's figures,
+  and the targets table above those of slice-08 and top-04.
