@@ -326,7 +326,8 @@ Closure
        registers and re-taps late subtrees after the tree, and
        ``flow/scripts/port_clock_eco.tcl`` moves the port registers still
        over 25 ps from the port mean to a nearer leaf in the ECO.
-     - ``runs/top-08-clock.rst``, sign-off clocks of the top
+     - ``runs/top-08-clock.rst``, ``runs/top-09-route.rst`` (sign-off port
+       skew 40.2 ps at SS)
    * - F14
      - Flat timing kept only the slice's part of every net that crosses
        into a slice (0.4 fF of 10.6 fF at ``input267/Y``), so data into the

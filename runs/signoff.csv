@@ -4,19 +4,19 @@ tournus,bench_hit_latency_cycles,6
 tournus,bench_inv_ack_cycles,4
 tournus,bench_power_from_ns,7463
 tournus,bench_power_to_ns,23110
-tournus,cell_area_um2,1421.74
+tournus,cell_area_um2,1407.68
 tournus,core_area_um2,124184
 tournus,die_area_um2,125125
 tournus,excepted_endpoints,24
 tournus,exceptions,4
-tournus,hold_slack_ns,0.007979
+tournus,hold_slack_ns,0.009717
 tournus,multicycles,3
 tournus,period_ns,1
-tournus,power_mw,150.882
-tournus,setup_slack_ns,0.006193
+tournus,power_mw,150.686
+tournus,setup_slack_ns,0.054307
 tournus,synth_cells,7653
 tournus,timed_endpoints,12723
-tournus,wire_length_um,150108
+tournus,wire_length_um,149821
 tournus_slice,bench_hit_checks_per_ns,4
 tournus_slice,bench_hit_latency_cycles,6
 tournus_slice,bench_inv_ack_cycles,4

@@ -69,5 +69,8 @@ result.
 The ECO's detailed route of top-08 stopped with 103 markers left, spacing
 between clock wires with a non-default rule and the rails (``eco_route:
 103 routing violations are left``), after 40 min and a second attempt for
-a pin without access. The ECO now routes the nets named in the markers
-again, up to three attempts. top-08 is not carried further.
+a pin without access. A third attempt that destroyed and routed again the
+64 signal and clock nets named in the markers (796207c) ended with the same
+103 markers after another 43 min, so it was taken out again. The cause was
+not found; top-09's ECO routed clean at its first attempt. top-08 is not
+carried further.

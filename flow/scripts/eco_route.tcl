@@ -168,10 +168,7 @@ if {$session_corner eq "slow"} {
 
     # The router can stop on a pin without an access point (DRT-1231) on a
     # net that the repair never touched, next to a new cell. That net's wire
-    # is destroyed as well and the route run again. In top-08 it also stuck
-    # at 103 spacing markers between old clock wires and the rails beside
-    # new cells; the signal nets named in the markers are routed again too.
-    set drc_report [file join $::env(REPORTS_DIR) eco_route_drc.rpt]
+    # is destroyed as well and the route run again.
     set attempt 1
     while 1 {
         set start [clock seconds]
@@ -179,50 +176,26 @@ if {$session_corner eq "slow"} {
         set failed [catch {detailed_route {*}$arguments} message]
         set route_log [utl::teeStringEnd]
         puts "eco_route: detailed route, attempt $attempt, [expr {[clock seconds] - $start}] s"
-        if {$failed} {
-            set blocked [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-            if {$attempt == 3 || ![llength $blocked]} {
-                error $message
-            }
-            foreach {line pin} $blocked {
-                set iterm [$block findITerm $pin]
-                if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-                    error "eco_route: no net on $pin, which has no access point"
-                }
-                puts "eco_route: $pin has no access point, [[$iterm getNet] getName] is routed again"
-                destroy_wire [$iterm getNet]
-            }
-            incr attempt
-            continue
-        }
-        set violations [drt::detailed_route_num_drvs]
-        if {$violations == 0} {
+        if {!$failed} {
             break
         }
-        if {$attempt == 3} {
-            error "eco_route: $violations routing violations are left"
+        set blocked [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+        if {$attempt == 3 || ![llength $blocked]} {
+            error $message
         }
-        set channel [open $drc_report]
-        set marked [lsort -unique [regexp -all -inline {net:\S+} [read $channel]]]
-        close $channel
-        set rerouted {}
-        global_route -start_incremental
-        foreach word $marked {
-            set net [$block findNet [string range $word 4 end]]
-            if {$net eq "NULL"} {
-                error "eco_route: $word of $drc_report is no net"
+        foreach {line pin} $blocked {
+            set iterm [$block findITerm $pin]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+                error "eco_route: no net on $pin, which has no access point"
             }
-            if {![$net isSpecial]} {
-                destroy_wire $net
-                lappend rerouted [$net getName]
-            }
+            puts "eco_route: $pin has no access point, [[$iterm getNet] getName] is routed again"
+            destroy_wire [$iterm getNet]
         }
-        if {![llength $rerouted]} {
-            error "eco_route: $violations routing violations are left, none on a signal net"
-        }
-        global_route -end_incremental
-        puts "eco_route: $violations violations left, [llength $rerouted] nets routed again: [join $rerouted { }]"
         incr attempt
+    }
+    set violations [drt::detailed_route_num_drvs]
+    if {$violations > 0} {
+        error "eco_route: $violations routing violations are left"
     }
     check_antennas -report_file [file join $::env(REPORTS_DIR) eco_route_antennas.log]
     if {![design_is_routed]} {

@@ -21,19 +21,18 @@ pins on the north, south and west edges. `runs/tournus_slice.png` shows the
 slice of run slice-08, with its four window banks in two columns and the
 logic in the channel between them.
 
-**Status: neither level is signed off on its latest run.** The slice of
-run slice-10 (27,634 cells, 54.38% utilization, detailed route 2 h 0 min)
-passes every sign-off check: the clock-leaf repeaters took its clock slew at
-TT from 70.7 ps to 42.9 ps, and its verdict failed only on the pending row
-of that miss, since removed (`runs/slice-10-route.rst`). The top's port
-skew (50.96 ps in top-05, 64.5 ps in top-06, limit 50 ps) comes from the
-tree builder's geometry; `flow/top/clock_fix.tcl` repairs the east spine
-ports and the long branches after the tree (top-08, `runs/top-08-clock.rst`),
-and `flow/scripts/port_clock_eco.tcl` moves the port registers still far
-from the mean in the ECO. Run top-09, the top against slice-10 with both,
-is routed and its sign-off has not yet been read. `make signoff` has not
-yet run from a clean checkout. Each open item stands in `signoff/pending`
-with its figure.
+**Status: both levels pass every sign-off check on their latest runs, but
+neither is yet signed off from one clean `make signoff`.** The slice of run
+slice-10 (27,634 cells, 54.38% utilization, detailed route 2 h 0 min) passes
+every check: the clock-leaf repeaters took its clock slew at TT from
+70.7 ps to 42.9 ps (`runs/slice-10-route.rst`). The top of run top-09,
+built against slice-10, passes port skew at 40.2 ps (limit 50 ps; 50.96 ps
+in top-05) with `flow/top/clock_fix.tcl` after the tree and
+`flow/scripts/port_clock_eco.tcl` in the ECO, setup +54.3 ps at SS and hold
++9.7 ps at FF (`runs/top-08-clock.rst`, `runs/top-09-route.rst`). Both runs
+failed their verdict only on the pending rows that they cleared, and
+`signoff/pending` is now empty. Flat timing with the stitched boundary nets
+passes on slice-10 and top-09 (hold +4.8 ps, skew 86.1 ps).
 
 ## RTL freeze
 
@@ -142,20 +141,11 @@ open, `signoff/pending` says why.
 
 ## Open items
 
-`signoff/pending` lists every open sign-off item with its figure. The runs
-that decide them are described in runs/. Open now:
+`signoff/pending` is empty. Open now:
 
-- the top's port skew: two attempts recorded (top-07 re-hang at the tree
-  stage, withdrawn; top-08 tree corrections, -42.1/+55.0 ps about the port
-  mean on its routed layout), the third (the ECO's port register moves)
-  runs in top-09;
+- `make signoff` has not yet run whole from a clean checkout, which is the
+  closing run; release 1.0 has not been made;
+- `doc/integration.rst` still quotes top-03's figures, and the targets table
+  above those of slice-08 and top-04;
 - the ECO's detailed route of top-08 stuck at 103 spacing markers between
-  clock wires and the rails; the ECO now routes the nets in the markers
-  again, and top-09's ECO routed clean at its first attempt;
-- flat timing with the stitched boundary nets (`flow/measure/stitch_spef.py`)
-  read +8.0 ps of hold and +22.2 ps across the boundary on slice-08 and
-  top-05 (FF, func); the whole of `make measure` has not yet run on
-  slice-10 and a top against it;
-- `make signoff` has not yet run whole from a clean checkout, and release
-  1.0 has not been made; `doc/integration.rst` still quotes top-03's figures,
-  and the targets table above those of slice-08 and top-04.
+  clock wires and the rails, for a cause not found; top-09's routed clean.
