@@ -60,3 +60,13 @@ With the stitched boundary nets, every flat figure passes: setup +27.5 ps
 at SS, hold +4.8 ps at FF, boundary hold +28.2 ps at FF, clk skew 86.1 ps
 (SS) and 65.6 ps (FF), insertion 421.2 ps (SS). The top has 10,282 cells
 and 70.35% utilization (``make measure``).
+
+Verdicts after the pending rows were removed
+--------------------------------------------
+
+The slice's sign-off run again on slice-10 (``--out
+build/signoff/slice-10b -j 6``) gave SIGNOFF PASS. The top's whole run
+again on top-09 (``--out build/signoff/top-09b -j 8``) passed 28 checks,
+DRC, LVS, IR and clocks among them, and failed only ``levels``, which read
+the slice's first run (``build/signoff/slice-10/report.json says FAIL``)
+rather than slice-10b. Neither level is signed off by the closing run yet.

@@ -29,9 +29,10 @@ every check: the clock-leaf repeaters took its clock slew at TT from
 built against slice-10, passes port skew at 40.2 ps (limit 50 ps; 50.96 ps
 in top-05) with `flow/top/clock_fix.tcl` after the tree and
 `flow/scripts/port_clock_eco.tcl` in the ECO, setup +54.3 ps at SS and hold
-+9.7 ps at FF (`runs/top-08-clock.rst`, `runs/top-09-route.rst`). Both runs
-failed their verdict only on the pending rows that they cleared, and
-`signoff/pending` is now empty. Flat timing with the stitched boundary nets
++9.7 ps at FF (`runs/top-08-clock.rst`, `runs/top-09-route.rst`). With
+`signoff/pending` emptied, the slice's run again gave SIGNOFF PASS
+(build/signoff/slice-10b), and the top's passed 28 checks and failed only
+`levels`, which read the slice's earlier run of FAIL. Flat timing with the stitched boundary nets
 passes on slice-10 and top-09 (hold +4.8 ps, skew 86.1 ps).
 
 ## RTL freeze
