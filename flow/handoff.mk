@@ -179,3 +179,29 @@ handoff-top:
 		--netlist $(TOP_RESULTS)/6_final.v --netlist $(SLICE_RESULTS)/6_final.v
 	$(call handoff_note,tournus,tournus.virus.saif,flow/handoff/saif_scope.py: dut of $(HANDOFF_ACTIVITY)/virus_1.0.saif)
 	python3 flow/handoff/manifest.py $(HANDOFF)/tournus $(HANDOFF_WORK)/tournus.sources
+
+# Short records of the hand-off for runs/ (committed, unlike the views): the
+# pin map of each abstract, a timing excerpt of each sign-off run (the top's
+# with the flat paths) and the IR maps, from a finished make handoff.
+# RECORDS names the folder, for example runs/release-1.0.
+RECORDS ?= runs/handoff
+.PHONY: handoff-records handoff-selftest
+handoff-records:
+	for design in tournus_slice tournus; do \
+		$(call handoff_need,$(HANDOFF)/$$design/$$design.lef,make handoff); \
+		for net in VDD VSS; do $(call handoff_need,$(HANDOFF)/$$design/ir/$$net.png,make handoff); done; \
+	done
+	mkdir -p $(RECORDS)
+	python3 flow/handoff/pin_map.py $(HANDOFF)/tournus_slice/tournus_slice.lef --design tournus_slice > $(RECORDS)/pins_tournus_slice.rst
+	python3 flow/handoff/pin_map.py $(HANDOFF)/tournus/tournus.lef --design tournus > $(RECORDS)/pins_tournus.rst
+	python3 flow/handoff/timing_excerpt.py $(HANDOFF_SLICE_RUN) --level tournus_slice > $(RECORDS)/timing_tournus_slice.rst
+	python3 flow/handoff/timing_excerpt.py $(HANDOFF_TOP_RUN) --level tournus --flat $(HANDOFF_MEASURE) \
+		> $(RECORDS)/timing_tournus.rst
+	for design in tournus_slice tournus; do \
+		for net in VDD VSS; do cp $(HANDOFF)/$$design/ir/$$net.png $(RECORDS)/ir_$${design}_$$net.png || exit 1; done; \
+	done
+
+# the record scripts on broken inputs, each caught
+handoff-selftest:
+	tests/handoff/pin_map_bad_input.sh
+	tests/handoff/timing_excerpt_bad_input.sh $(HANDOFF_SLICE_RUN)
