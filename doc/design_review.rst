@@ -300,8 +300,10 @@ Closure
    * - F11
      - ``make signoff`` had never run whole from a clean checkout.
      - medium
-     - It is the closing run of the closure work.
-     - the closing run, named in the README
+     - It ran whole from a clean checkout of 149b72b as the release run of
+       version 1.0: SIGNOFF PASS at both levels, and the project's own
+       checks and the hand-off views passed.
+     - ``runs/release-1.0.rst``
    * - F12
      - The slice's timing views read hold at the slice's inputs up to 21 ps
        better than flat timing: ``write_timing_model`` counted the SDC's

@@ -6,13 +6,18 @@ four copies of the root-port slice ``tournus_slice`` (``u_slice0`` to
 ``u_slice3``, west to east), and as the slice on its own. The I/O hub places
 the top twice, once for each half of its root ports. Its ports, registers and
 ordering rules are specified in Tournus-SPC interface, and the floorplan and
-clocking in Tournus-SPC design plan. Every figure below names the run that
-gave it, either a sign-off run (``slice-06``, ``top-03``, ``top-03b``) or
-``make measure`` on the final layouts of slice-06 and top-03. Results that rest on the SRAM models are
-estimates (see SRAM models and estimates).
+clocking in Tournus-SPC design plan.
 
-The design is not signed off. The open items are listed at the end with
-their figures.
+Every figure below comes from the release run of version 1.0, ``make
+signoff`` from a clean checkout of 149b72b (``runs/release-1.0.rst``): the
+whole sign-off run of the slice (``slice``), that of the top (``top``), and
+``make measure`` on the two final layouts (``measure``). Results that rest on
+the SRAM models are estimates (see SRAM models and estimates).
+
+Both levels are signed off: each gave SIGNOFF PASS in its whole sign-off run
+of the release run and again in ``signoff run --release``, and the
+project's own checks passed on the same layouts. ``signoff/pending`` is
+empty.
 
 Views
 -----
@@ -66,6 +71,14 @@ modes are ``func``, ``shift`` and ``capture``.
      - flat timing across both levels at SS and FF, with the worst paths and
        the worst paths through the slice pins
 
+``make handoff-records RECORDS=runs/release-1.0`` writes the short records
+of a finished hand-off that the repository keeps: the pin maps of both
+abstracts (``flow/handoff/pin_map.py``), a timing excerpt of each sign-off
+run with the worst path of every mode, check and corner, the top's with the
+flat paths (``flow/handoff/timing_excerpt.py``), and the IR maps.
+``make handoff-selftest`` feeds both scripts a broken input, which each must
+refuse.
+
 The SDC files are self-contained. The project's constraints
 (``constraints/tournus.sdc``, ``constraints/tournus_slice.sdc``) take the mode
 from ``SIGNOFF_MODE`` and need the sign-off tool's helper for the mean clock
@@ -74,94 +87,31 @@ arrival, which the written files do not.
 Outline and pins
 ----------------
 
-The top of top-03 is 490 x 250 um and the slice of slice-06 is 95.202 x
-200.88 um. The next layouts use the outlines of the RTL freeze, 500.5 x 250
-um and 97.794 x 200.88 um, so the pin positions below will move with the
-slices. In top-03 the slices stand at y = 3.984 um, with their west edges at
-x = 78.624, 183.840, 289.008 and 394.224 um, 10 um apart, in orientation N.
-The west column (x below 78 um) holds the context stores, the directory and
-the register block.
+The top is 500.5 x 250 um and the slice 97.794 x 200.88 um, the outlines of
+the RTL freeze. The slices stand at y = 3.984 um, with their west edges at
+x = 78.720, 186.528, 294.336 and 402.096 um, about 10 um apart, in orientation
+N (unrotated). The west column (x below 76.6 um) holds the context stores, the directory and the
+register block. The pin maps below are generated from the hand-off abstracts
+of the release run by ``make handoff-records`` (``flow/handoff/pin_map.py``):
+each row is a group of pins on one edge and layer, with the span of their
+centres along that edge, and the supply pins follow with their width and
+pitch. Within each group the pins run in name order.
 
 Top pins are 0.024 x 0.288 um on M5 (north and south) or 0.288 x 0.024 um on
-M4 (west), centred 0.144 um inside the die edge.
+M4 (west). The ``rpN_`` pins stand straight under the ``rp_`` pins of slice
+N, and the ``fabN_`` and ``scan_in[N]``/``scan_out[N]`` pins over slice N.
 
-.. list-table:: Top pins (top-03)
-   :header-rows: 1
-   :widths: 12 8 30 10 40
+Top pins (release run):
 
-   * - edge
-     - layer
-     - ports
-     - count
-     - x or y, um
-   * - south
-     - M5
-     - ``rpN_req_*`` (request fields, valid and ready)
-     - 4 x 114
-     - straight under the ``rp_`` pins of slice N, 81.9 to 150.5 for N = 0,
-       then 105.2 further east for each port
-   * - south
-     - M5
-     - ``rpN_vdt_*``
-     - 4 x 33
-     - east of each port's requests, 151.1 to 170.5 for N = 0
-   * - north
-     - M5
-     - ``fabN_cpl_*``, ``scan_in[N]``, ``scan_out[N]``
-     - 4 x 20
-     - over slice N, 4 um inside its edges, 82.6 to 169.8 for N = 0
-   * - north
-     - M5
-     - ``scan_en``, ``clk``, ``rst_n``
-     - 3
-     - 283.0, 284.0, 285.0, over the channel between ``u_slice1`` and
-       ``u_slice2``
-   * - north
-     - M5
-     - ``scan_in[4]``, ``scan_out[4]``
-     - 2
-     - 37.5 and 39.5, over the west column
-   * - west
-     - M4
-     - ``s_axil_*``, ``s_axil_aclk``, ``s_axil_aresetn``, ``axil_rst_n``
-     - 117
-     - 171.2 to 244.0, above the west context store
+.. include:: ../runs/release-1.0/pins_tournus.rst
 
-The slice pins are 0.024 x 0.192 um on M5. Within each group the pins run in
-name order.
+Slice pins (release run), 0.024 x 0.192 um on M5:
 
-.. list-table:: Slice pins (slice-06)
-   :header-rows: 1
-   :widths: 12 8 30 10 40
+.. include:: ../runs/release-1.0/pins_tournus_slice.rst
 
-   * - edge
-     - layer
-     - ports
-     - count
-     - x, um
-   * - south
-     - M5
-     - ``rp_req_*``
-     - 114
-     - 3.3 to 71.9
-   * - south
-     - M5
-     - ``rp_vdt_*``
-     - 33
-     - 72.5 to 91.9
-   * - north
-     - M5
-     - ``spine_*``
-     - 176
-     - 19.2 to 76.0, in two halves
-   * - north
-     - M5
-     - ``scan_in``, ``rst_n``, ``clk``, ``scan_en``, ``scan_out``
-     - 5
-     - 46.0 to 49.2, between the two halves of the spine
-
-The slice uses M1 to M6 for signals and the top M1 to M7. The top has no
-signal wire on M8 or M9.
+The slice uses M1 to M6 for signals, and M7 only for its supply pins. The top
+uses M1 to M7 for signals and has no signal wire on M8 or M9, which carry its
+supply mesh.
 
 Clocks
 ------
@@ -186,10 +136,13 @@ Clocks
      - ``axil_clk`` forwarded to the AXI4-Lite master
 
 Clock uncertainty is 30 ps for setup and 8 ps for hold on every clock, and
-the derates are 5% early and late, 10% on the SRAM macros. The bus master must
-be clocked by ``s_axil_aclk``, and every AXI4-Lite budget counts from that
-pin. In top-03 the pin switches 0.49 to 0.55 ns after the ``clk`` port at SS
-(sign-off, ``func``).
+the derates are 5% early and late, 10% on the SRAM macros. In the top, the
+slices' clock pins get 15 ps more of each, because the slice's timing view
+leaves out the 5% derate inside the slice (design review F12). The bus
+master must be clocked by ``s_axil_aclk``, and every AXI4-Lite budget counts
+from that pin. In the release run the pin switches 0.41 ns after the ``clk`` edge
+that it follows at SS and 0.29 ns after it at FF (``top``, ``func``, the
+sign-off timing reports).
 
 The other budgets count from the clock arrival at one reference register of
 the level, the one nearest the mean arrival over its own registers, which the
@@ -210,49 +163,61 @@ later than the insertion limits.
      - run
    * - insertion, ``clk`` port to any ``clk`` flop, both levels
      - 595 ps
-     - 448.7 ps SS, 318.1 ps FF
-     - ``make measure``
+     - 421.2 ps SS, 294.7 ps FF
+     - ``measure``
    * - insertion, ``clk`` port to any ``axil_clk`` flop
      - 714 ps
-     - 536.5 ps SS, 349.2 ps FF
-     - ``make measure``
+     - 457.2 ps SS, 292.9 ps FF
+     - ``measure``
    * - insertion, slice ``clk`` pin to the slice's flops
      - 350 ps
-     - 208.1 to 261.0 ps SS
-     - ``make measure``, slice-06
+     - 298.2 ps SS, 199.1 ps FF
+     - ``measure``
    * - skew over all ``clk`` flops, both levels
      - 100 ps
-     - 131.6 ps SS, 104.3 ps FF (open)
-     - ``make measure``
+     - 86.1 ps SS, 65.6 ps FF
+     - ``measure``
    * - skew over the ``axil_clk`` flops
      - 100 ps
-     - 12.7 ps SS
-     - ``make measure``
+     - 19.6 ps SS, 19.3 ps FF
+     - ``measure``
    * - skew inside each level
      - 100 ps
-     - slice 52.9 ps, top 71.4 ps SS
-     - slice-06, top-03
+     - slice 46.0 ps SS, 43.0 ps FF; top 63.7 ps SS over its ``clk`` flops (sign-off's clock skew figure of the top, 97.6 ps, is not judged against a limit)
+     - ``measure``, ``top``
+   * - port registers about their mean arrival (port skew)
+     - 50 ps
+     - slice 20.3 ps SS, 22.4 ps TT, 24.2 ps FF; top ``clk`` 40.2 ps SS, 32.8 ps TT, 29.2 ps FF, ``axil_clk`` 9.5 ps SS (limit 100 ps there)
+     - ``slice``, ``top``
+   * - clock slew at the flops, TT
+     - 60 ps
+     - slice 42.9 ps, top 37.4 ps
+     - ``slice``, ``top``
    * - mean arrival at the top's registers, ``clk``
      - none
-     - 410.5 ps SS, 326.4 ps TT, 281.1 ps FF
-     - top-03
+     - 376.4 ps SS, 300.8 ps TT, 260.4 ps FF
+     - ``top``
    * - mean arrival at the top's registers, ``axil_clk``
      - none
-     - 529.8 ps SS, 408.0 ps TT, 342.5 ps FF
-     - top-03
+     - 446.8 ps SS, 340.2 ps TT, 282.9 ps FF
+     - ``top``
    * - mean arrival at the slice's registers, from its ``clk`` pin
      - none
-     - 236.4 ps SS, 179.3 ps TT, 148.8 ps FF
-     - slice-06
+     - 278.0 ps SS, 210.5 ps TT, 175.0 ps FF
+     - ``slice``
    * - SRAM clock pins, from the ``clk`` port
      - none
-     - 307.5 to 371.7 ps SS
-     - ``make measure``
+     - 343.6 to 437.1 ps SS, 229.4 to 300.4 ps FF; inside a slice, from its ``clk`` pin, 249.9 to 260.3 ps SS
+     - ``measure``
 
-In the flat timing the slices' flops reach their clock 317.2 to 381.6 ps after
-the ``clk`` port and the top's own flops 377.3 to 448.7 ps (SS), which is the
-skew that is still open. top-03 was built against the slice's clock-tree-stage
-views, whose insertion is about 35 ps above that of the final views.
+In the flat timing the slices' flops reach their clock 367.5 to 421.2 ps
+after the ``clk`` port, the top's own ``clk`` flops 335.1 to 398.8 ps and its
+``axil_clk`` flops 437.6 to 457.2 ps (SS, midway between early and late;
+``measure``, ``timing_flat_func_SS.txt``). The top was built against the slice's final views and GDS, whose
+clock-to-output arcs were written in a session a corner, from an SDC without
+input drivers (design review F4 and F12). The top's tree after
+``flow/top/clock_fix.tcl`` and the ports' clock ECO
+(``flow/scripts/port_clock_eco.tcl``) is described in design review F13.
 
 Port budgets
 ------------
@@ -393,11 +358,10 @@ Supplies and IR drop
 
 Both levels have one supply pair, ``VDD`` and ``VSS``, at 0.63 V at SS. The
 slice's supply pins are its M7 straps, which run the whole height of the
-core (y = 1.071 to 199.809 um), 0.544 um wide. In slice-06 each rail has nine
-straps on a 10.8 um pitch. The current flow script places them four times as
-dense (2.7 um pitch), because the top's drop at the slices came mostly from
-them. The top joins them from its M8 mesh and takes no other connection
-into a slice.
+core (y = 1.071 to 199.809 um), 0.544 um wide, 35 a rail on a 2.7 um pitch
+(``flow/slice/pdn.tcl``; the pin map above). The top joins them from its M8
+mesh and takes no other connection into a slice. The slice's M7 carries
+nothing but these pins.
 
 The top's supply pins are its M9 straps, 1.6 um wide on a 10 um pitch for each
 net (``VDD`` at x = 7.5 + 10k um, ``VSS`` 5 um east), over the whole height.
@@ -409,8 +373,9 @@ and y, so every pad covers two M9 straps of its net. In the outline of
 under a pad.
 
 The static drop of the two levels adds, so the limit of 3% at 1.25 times the
-power virus is divided between them. Drop is linear in current and leakage
-does not scale with activity, so 2.4% at the virus bounds 3% at 1.25 times.
+power virus is divided between them: 0.5% for the slice and 1.9% for the top
+at the virus, since drop is linear in current and leakage does not scale with
+activity, so 2.4% at the virus bounds 3% at 1.25 times.
 
 .. list-table::
    :header-rows: 1
@@ -422,32 +387,40 @@ does not scale with activity, so 2.4% at the virus bounds 3% at 1.25 times.
      - run
    * - slice, ``VDD``, at the virus
      - 0.5%
-     - 0.391% (2.46 mV)
-     - slice-06
+     - 0.340% (2.14 mV)
+     - ``slice``
    * - slice, ``VSS``, at the virus
      - 0.5%
-     - 0.375% (2.36 mV)
-     - slice-06
+     - 0.295% (1.86 mV)
+     - ``slice``
    * - top, ``VDD``, at the virus
      - 1.9%
-     - 2.27% (14.3 mV, open)
-     - top-03b
+     - 1.130% (7.12 mV at ``u_slice3``)
+     - ``top``
    * - top, ``VSS``, at the virus
      - 1.9%
-     - 2.75% (17.3 mV, open)
-     - top-03b
-   * - both levels at 1.25 times
+     - 1.290% (8.13 mV at ``u_slice2``)
+     - ``top``
+   * - both levels at 1.25 times, each rail
      - 3%
-     - 2.01% ``VDD``, 2.33% ``VSS``
-     - ``make measure``
+     - VDD 1.303%, VSS 1.370% (SRAMs at the
+       specification's figures); VDD 1.824%, VSS 1.964% (their Liberty
+       power added)
+     - ``measure``
 
-The worst point of the top is at the M7 pins of ``u_slice3``. The top draws
-150.3 mW in top-03b, 126.7 mW of it in the four slice copies at 31.67 mW each
-(slice-06). The ``make measure`` figure at 1.25 times reads less than sign-off
-at 1.0 times and is not relied on until its source and current model agree
-with sign-off's. The IR maps of the hand-off come from the level's sign-off
-run. The top's map is drawn only from a run whose power includes the four
-slices, because a top run without them shows the top's own logic alone.
+The worst points of the top are at the M7 pins of ``u_slice3`` (VDD) and
+``u_slice2`` (VSS). The top draws 150.69 mW in its run, 127.07 mW of it in
+the four slice copies at the slice run's 31.77 mW each. The estimate at 1.25
+times takes each instance's power from the two sign-off runs, scales internal
+and switching power by 1.25, and feeds the top at sign-off's bump points
+(``flow/measure/README.rst``). With the SRAMs counted as sign-off counts
+them and at 1.0 times (``make measure-ir MEASURE_SRAM_LIBERTY=1
+MEASURE_SCALE=1.0``), it reads VDD 1.129% and VSS 1.287% at the top and
+0.340% and 0.295% at the slice, within 0.3% of sign-off's figures. The IR maps of the hand-off come from each level's sign-off run,
+and the top's run counts each slice copy at the slice run's power, so its map
+shows the drop at the slices too. The maps of the release run are in
+``runs/release-1.0/`` (``ir_tournus_VDD.png`` and the like), coloured from no
+drop (blue) to the level's limit (red).
 
 Scan and test
 -------------
@@ -471,11 +444,12 @@ up to 100 MHz. In ``capture`` ``scan_en`` is 0 and the clocks are those of
    * - 0 to 3
      - ``scan_in[N]`` to ``scan_out[N]``
      - 5,833 each
-     - through slice N, as the slice's own chain (slice-06)
+     - through slice N, as the slice's own chain
    * - 4
      - ``scan_in[4]`` to ``scan_out[4]``
-     - 1,485
-     - the top's own flops (top-03)
+     - 1,485 (1,313 ``clk``, 172 ``axil_clk``)
+     - the top's own flops, ``clk`` flops first, then one lockup latch, then
+       the ``axil_clk`` flops
    * - slice
      - ``scan_in`` to ``scan_out``
      - 5,833
@@ -484,13 +458,12 @@ up to 100 MHz. In ``capture`` ``scan_en`` is 0 and the clocks are those of
 Every chain output repeats its input bit, since the stitch ends a chain of
 odd length in an inverter. The two synchronizer first stages
 (``u_reset.u_core_sync.stage1``, ``u_reset.u_axil_sync.stage1``) are not on a
-chain. Chain 4 holds 1,313 ``clk`` flops and 172 ``axil_clk`` flops. The
-stitch script now orders them by clock, ``clk`` first, and passes from the
-last ``clk`` flop to the first ``axil_clk`` flop through one lockup latch,
-``scan_lockup_latch_0`` (``DLLx1``, clocked with that last ``clk`` flop,
-transparent while its clock is low). The chain of top-03 predates this. It
-changes clock 86 times without a latch and misses shift hold by up to 86.9
-ps at FF, so its order differs from that of the next layout.
+chain. Chain 4 passes from its last ``clk`` flop to its first ``axil_clk``
+flop through one lockup latch, ``scan_lockup_latch_0`` (``DLLx1``, clocked
+with that last ``clk`` flop, transparent while its clock is low), so it
+changes clock once (design review F3). ``make scan-check`` shifts a pattern
+through all five chains of the final netlists and faults any clock change
+without a latch.
 
 BIST
 ----
@@ -535,16 +508,16 @@ and no characterized power. The following rest on them and are estimates:
   SRAM clock-pin figures above.
 * Power and static IR drop. Each macro draws the requirements' figure,
   3.5 mW per 256x128 bank, 5 mW per 2048x39 store and 1.2 mW per 256x32
-  directory. Sign-off adds this to the model's own Liberty power, so a slice
-  bank draws 6.5 mW in slice-06 (25.9 mW for four), about 3.0 mW more than
-  the requirements' figure.
+  directory. Sign-off adds this to the model's own Liberty power, so the
+  slice's four banks draw 25.8 mW (6.46 mW each) in the release run, about 3 mW a bank
+  more than the requirements' figure.
 * The gate-level BIST runs. They show the engines, wrappers and netlists
   working against the behavioural models of ``tb/macros``, not the memories.
 
 Open items
 ----------
 
-``signoff/pending`` holds these, each with its figure.
+No sign-off item is open. What remains is listed here with its figure.
 
 .. list-table::
    :header-rows: 1
@@ -553,34 +526,19 @@ Open items
    * - item
      - figure
      - run
-   * - top hold
-     - -178.8 ps at SS on ``axil_rst_n`` into ``u_reset.u_axil_sync.stage1``,
-       45 to 81 endpoints in every mode and corner (bus-clock paths, slice
-       outputs into the miss server)
-     - top-03
-   * - top slew
-     - 34 pins over 0.2 ns at SS, worst 0.2359 ns
-     - top-03
-   * - top IR drop
-     - ``VDD`` 2.27%, ``VSS`` 2.75% at ``u_slice3`` against 1.9%
-     - top-03b
-   * - slice hold
-     - -6.3 ps at FF on 5 root-port input endpoints
-     - slice-06
-   * - slice slew
-     - 13 pins over 0.2 ns at SS, worst 0.2069 ns
-     - slice-06
-   * - flat hold
-     - -147.2 ps at FF in ``func`` and ``capture``, -221.6 ps in ``shift``
-       (scan inputs of bus-clock flops), -41.0 ps across the slice boundary
-     - ``make measure``
-   * - flat skew
-     - 131.6 ps at SS, 104.3 ps at FF, against 100 ps
-     - ``make measure``
-   * - top level
-     - the slice's own run is open, which leaves the top open
-     - top-03
+   * - cell count against the specification's estimate
+     - slice 27,634 (about 25,000), top 10,282 (about 14,000), chip 120,818
+       (about 114,000), with ``CACHE_ENTRIES`` at 48
+     - ``slice``, ``top``
+   * - SRAM timing and power
+     - typical-only models with a 10% derate; power at the
+       specification's figures, with the models' Liberty power added in
+       sign-off (25.8 mW for a slice's four banks)
+     - ``slice``, ``top``
+   * - IR drop at 1.25 times
+     - an estimate, VDD 1.824% and VSS 1.964% with the SRAMs counted as
+       sign-off counts them, 1.303% and 1.370% at the specification's SRAM
+       figures
+     - ``measure``
 
-The timing models and SDC files carry these misses as they are. The top's
-hold on ``axil_rst_n`` was measured while that port was still timed against
-``clk``. The constraints now time it against ``s_axil_aclk``.
+The timing models and SDC files carry the release figures as they are.

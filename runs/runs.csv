@@ -17,3 +17,5 @@ top-07-clock,2026-12-23,tournus,4_1_cts (stopped),n/a,n/a,n/a,n/a,n/a,n/a,125125
 slice-10-route,2026-12-23,tournus_slice,6_final,27.5,0,3.8,0,0,27634,19645,54.4,5df79c0; clock-leaf repeaters; detailed route 2 h 0 min; clock slew at TT 42.9 ps (was 70.7); signoff FAIL only on the stale pending row of clocks (removed in 796207c)
 top-08-clock,2026-12-23,tournus,5_route (ECO stopped),n/a,n/a,n/a,0,103 (ECO route),n/a,125125,n/a,867888a; clock_fix.tcl on top-06's placement; port registers at SS -42.1/+55.0 ps about their mean on the extracted routed layout (top-06 -31.0/+68.9); clock pin slew at TT 37.2 ps; ECO route stuck at 103 markers
 top-09-route,2026-12-23,tournus,6_final,54.3,0,9.7,0,0,10282,125125,70.4,796207c/4127b68; against slice-10; clock_fix.tcl and port ECO (8 moves); port skew 40.2 ps at SS; clock slew 37.4 ps; IR VDD 1.13% VSS 1.29%; flat hold +4.8 ps and skew 86.1 ps (build/measure10); signoff items all pass in the quick run of clocks; whole run see runs/top-09-route.rst
+release-1.0-slice,2026-12-24,tournus_slice,6_final,27.5,0,3.8,0,0,27634,19645,54.4,149b72b (v1.0); make signoff from a clean checkout; slice-10 reproduced; detailed route 46 min 54 s; SIGNOFF PASS (--record and --release)
+release-1.0-top,2026-12-24,tournus,6_final,54.3,0,9.7,0,0,10282,125125,70.4,149b72b (v1.0); make signoff from a clean checkout; top-09 reproduced; SIGNOFF PASS (--record and --release); flat hold +4.8 ps and skew 86.1 ps; make measure PASS

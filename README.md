@@ -8,34 +8,162 @@ slices (`tournus_slice`, hardened once and placed four times) hold the context
 cache, the window banks and the write tracker. The top (`tournus`) holds the
 two-level context table with SECDED, the round-robin miss server, the move
 sequencer and the AXI4-Lite register block. The design is built in ASAP7 with
-OpenROAD-flow-scripts and the project's own Tcl hooks: 117,758 cells in the
-final layouts (four slices of 26,938 and 10,006 in the top) and 19 SRAM
-macros.
+OpenROAD-flow-scripts and the project's own Tcl hooks: 120,818 cells in the
+final layouts (four slices of 27,634 and 10,282 in the top) and 19
+SRAM macros.
 
 ![chip](runs/tournus.png)
 
-The picture is the floorplan of the routed chip of run top-04: the
+The picture is the floorplan of the routed chip of the release run: the
 context-table column with its three SRAMs in the west, the four slices in a
 row along the south edge, the top's logic in the band above them, and the
 pins on the north, south and west edges. `runs/tournus_slice.png` shows the
-slice of run slice-08, with its four window banks in two columns and the
-logic in the channel between them.
+slice, with its four window banks in two columns and the logic in the
+channel between them.
 
-**Status: both levels pass every sign-off check on their latest runs, but
-neither is yet signed off from one clean `make signoff`.** The slice of run
-slice-10 (27,634 cells, 54.38% utilization, detailed route 2 h 0 min) passes
-every check: the clock-leaf repeaters took its clock slew at TT from
-70.7 ps to 42.9 ps (`runs/slice-10-route.rst`). The top of run top-09,
-built against slice-10, passes port skew at 40.2 ps (limit 50 ps; 50.96 ps
-in top-05) with `flow/top/clock_fix.tcl` after the tree and
-`flow/scripts/port_clock_eco.tcl` in the ECO, setup +54.3 ps at SS and hold
-+9.7 ps at FF (`runs/top-08-clock.rst`, `runs/top-09-route.rst`). With
-`signoff/pending` emptied, the slice's run again gave SIGNOFF PASS
-(build/signoff/slice-10b), and the top's passed 28 checks and failed only
-`levels`, which read the slice's earlier run of FAIL. Flat timing with the stitched boundary nets
-passes on slice-10 and top-09 (hold +4.8 ps, skew 86.1 ps).
+## Release 1.0
 
-## RTL freeze
+**Both levels are signed off.** Version 1.0 is commit 149b72b. `make
+signoff` ran whole from a clean checkout of it (the release run,
+`runs/release-1.0.rst`): the slice and the top each gave SIGNOFF PASS in
+their whole sign-off runs, and again in `signoff run --release`; the
+project's own checks and the hand-off passed. `signoff/pending` is empty.
+
+| | |
+|---|---|
+| version | 1.0, tag `v1.0` |
+| commit | 149b72b (the design, flow and constraints that the release run built) |
+| release run | `make signoff` from a clean checkout of 149b72b, 2026-12-24, recorded in `runs/release-1.0.rst` |
+| slice `tournus_slice` | **SIGNOFF PASS** in the release run (`--record`) and in `signoff run --release` |
+| top `tournus` | **SIGNOFF PASS** in the release run (`--record`); **SIGNOFF PASS** in `signoff run --release` |
+| own checks | `make scan-check`, `make xprop` and `make measure` passed on the final layouts |
+| hand-off views | `make handoff` built every view of both levels (`build/handoff`, not committed) |
+
+## Targets and results
+
+Every figure comes from the release run of 149b72b: the whole sign-off run
+of each level (`build/signoff/tournus_slice`, `build/signoff/tournus`) and
+`make measure` on the two final layouts (`build/measure`).
+
+| target (specification) | limit | measured | run |
+|---|---|---|---|
+| checks per second, four slices | 4 per ns | 4.0 per ns | bench `workload`, both sign-off runs |
+| hit verdict latency | at most 6 cycles | 6 | bench, all runs |
+| invalidation to last acknowledgment | at most 7 cycles | 4 | bench `invalidate`, `moves` |
+| core clock, setup at SS with 5% OCV, slice | 1.0 GHz | +27.5 ps, met in every mode and corner | sign-off, slice |
+| core clock, setup at SS with 5% OCV, top | 1.0 GHz | +54.3 ps, met in every mode and corner; flat +27.5 ps at SS in every mode | sign-off, top; `make measure` |
+| hold, slice | 0 ps | +3.8 ps at FF, met in every mode and corner | sign-off, slice |
+| hold, top | 0 ps | +9.7 ps at FF, met in every mode and corner | sign-off, top |
+| hold, flat across both levels | 0 ps | +4.8 ps at FF in every mode; across the slice boundary +28.2 ps | `make measure` |
+| slice utilization, final layout | 54% | 54.38% | `make measure` |
+| slice cells | about 25,000 | 27,634 with `CACHE_ENTRIES` at 48 (+10.5%) | sign-off, slice |
+| top's own cells | about 14,000 | 10,282 (-26.6%), with all function built | sign-off, top |
+| all cells | about 114,000 | 120,818 (4 x 27,634 and 10,282; +6.0%) | both sign-off runs |
+| SLVT share of cells | at most 32% | slice 9.88%, top 9.17%, all 9.82% | `make measure` |
+| insertion from the top root, `clk` flops | 595 ps | 421.2 ps at SS, 294.7 ps at FF | `make measure` |
+| insertion from the top root, `axil_clk` flops | 714 ps | 457.2 ps at SS, 292.9 ps at FF | `make measure` |
+| insertion inside a slice | 350 ps | 298.2 ps at SS, 199.1 ps at FF | `make measure` |
+| skew, `clk`, flat over both levels | 100 ps | 86.1 ps at SS, 65.6 ps at FF | `make measure` |
+| skew, inside each level | 100 ps | slice 46.0 ps at SS, 43.0 ps at FF; top 63.7 ps over its `clk` flops at SS | `make measure` |
+| port registers about their mean arrival | 50 ps | slice 24.2 ps (FF), top 40.2 ps (SS) | sign-off, both levels |
+| clock slew at TT | 60 ps | slice 42.9 ps, top 37.4 ps | sign-off, both levels |
+| data slew | 200 ps | slice 179 ps, top 176 ps at SS | sign-off, both levels |
+| static IR drop at the power virus | slice 0.5%, top 1.9% | slice VDD 0.340%, VSS 0.295%; top VDD 1.130%, VSS 1.290% | sign-off, both levels |
+| static IR drop at 1.25x the power virus, over both levels | 3% a rail | VDD 1.303%, VSS 1.370% with the SRAMs at the specification's figures; VDD 1.824%, VSS 1.964% with their Liberty power added as sign-off counts it (at 1.0 times this count reads what sign-off reads within 0.3%) | `make measure` (estimate) |
+| die area | slice 19,645 um2, top 125,125 um2 | 19,645 um2 (97.794 x 200.88 um), 125,125 um2 (500.5 x 250 um) | sign-off goals |
+| router and DRC violations | 0 | 0 at both levels | sign-off, both levels |
+
+Timing that touches the SRAM macros rests on their typical-only models, and
+IR figures rest on the specification's SRAM power, so both are estimates
+(`doc/integration.rst`, SRAM models and estimates).
+
+## Closed and open
+
+Closed in this release (the closure work, design review rows F1 to F14):
+
+- hold at the top, in the bus clocks and in shift mode: the bus reset is
+  timed against `s_axil_aclk` (F1), a hold stage repairs the bus clocks one
+  corner a session (F2), and scan chain 4 is ordered by clock with one lockup
+  latch (F3); the top's hold is +9.7 ps at FF in every mode;
+- hold in the slice and across its boundary: the top is built on the
+  slice's final views, written from an SDC without input drivers in a
+  session a corner (F4, F12), and flat timing joins both parts of each
+  boundary net (F14); flat hold +4.8 ps, boundary hold +28.2 ps at FF;
+- skew and port skew: the top's tree corrections and the ports' clock ECO
+  (F13); flat `clk` skew 86.1 ps at SS, top port skew 40.2 ps;
+- slew at both levels (F7), the top's IR drop at the slices with the denser
+  slice supply pins (F5), and the own IR estimate at 1.25 times on
+  sign-off's feed points and power (F6);
+- the slice's detailed routing, 47 minutes in the release run (F8), the
+  layout pictures (F9), the miss server's service bound (F10), and `make
+  signoff` run whole from a clean checkout (F11, this release run);
+- the hand-off views, the integration notes (`doc/integration.rst`) and
+  this release.
+
+Open, and weaknesses known:
+
+- Cell count against the estimate, with `CACHE_ENTRIES` at 48: the slice
+  has 27,634 cells against about 25,000 (+10.5%), the top 10,282 against
+  about 14,000 (-26.6%), and the whole chip 120,818 against about 114,000
+  (+6.0%). No function was added or cut to move these.
+- Timing through the SRAMs rests on the kit's typical-only models with a 10%
+  derate, and power and IR drop on the specification's SRAM figures, so both
+  are estimates. The BIST runs show the engines and netlists working against
+  behavioural SRAM models, not the memories.
+- In the sign-off runs of `make signoff` the `lock` check was not
+  applicable, since it found nothing to compare against from that checkout;
+  the `--release` runs of the same build ran it, and it passed.
+- The ECO's detailed route of an earlier top (top-08) stuck at 103 spacing
+  markers between clock wires and the rails, for a cause not found; the
+  release top routed clean through the same ECO.
+- Surviving mutants: the top's one (an epoch bit, equivalent, argued in
+  `tb/README.rst`) and five of the slice's, each with its reason in
+  `tb/README.rst` (the sixth listed there, bit 0 of the tracker demand, was
+  proved equivalent in the release run).
+
+`signoff/pending` is empty.
+
+## Hand-off views
+
+`make handoff` gathers the views of both levels from the final layouts, the
+whole sign-off run of each level and `make measure` into `build/handoff`
+(not committed); `make signoff` ends with it. Each folder holds a
+`MANIFEST.txt` naming the run or file behind every view, and
+`doc/integration.rst` describes them. The IR maps and short timing excerpts
+of the release run are committed in `runs/release-1.0/`.
+
+| view | slice (`build/handoff/tournus_slice`) | top (`build/handoff/tournus`) | made by |
+|---|---|---|---|
+| GDS | `tournus_slice.gds` | `tournus.gds`, the slices merged in | `make slice-final`, `make top-final` |
+| abstract with pins, obstructions and M7 supply pins | `tournus_slice.lef` | `tournus.lef` | `make slice-views`, `make top-views` |
+| timing models, SS, TT, FF, one corner a session | `tournus_slice_{ss,tt,ff}.lib` | `tournus_{ss,tt,ff}.lib` | `make slice-views`, `make top-views` |
+| final netlist, and with supplies for LVS | `tournus_slice.v`, `.pg.v` | `tournus.v`, `.pg.v` | the flow, `flow/handoff/layout.tcl` |
+| SPEF a corner | `tournus_slice_{ss,tt,ff}.spef` | `tournus_{ss,tt,ff}.spef` | `make slice-views`, `make top-views` |
+| SDC a mode | `tournus_slice.{func,shift,capture}.sdc` | `tournus.{func,shift,capture}.sdc` | `flow/handoff/mode_sdc.tcl` in `make handoff` |
+| power-virus activity | `tournus_slice.virus.saif` (`u_slice0`) | `tournus.virus.saif` | `make measure-activity` |
+| IR maps and voltage tables | `ir/VDD.png`, `ir/VSS.png`, `ir/*.voltage.csv` | the same | the level's sign-off run, `flow/scripts/ir_map.py` |
+| timing reports, each mode and corner | `timing/MODE/CORNER/{setup,hold}.rpt` | the same, and `timing/flat/` | the sign-off runs, `make measure-timing` |
+
+## BIST on the final netlist
+
+Every SRAM's BIST is shown working on the final netlist of each level by the
+`bist` run of the bench, which sign-off's gate-level simulation (`gatesim`)
+runs on that level's final netlist (`build/signoff/NAME/layout/final.v`)
+from three random starts and from all ones. The run requests BIST through
+the register block in full traffic, and again with a command running and one
+queued, and checks that `STATUS` reports it passed, that `BIST_PASS` has all
+19 pass bits set (16 window banks, the directory and both context stores),
+that rows written nonzero before BIST read zero after it (a middle row of
+all 16 banks, and contexts in both stores), that the queued command runs
+after BIST, and that traffic resumes (`tb/README.rst`). At the top the whole
+design is the final netlist. At the slice level sign-off runs the same bench
+with the slice's final netlist in the slice copies and the rest of the top
+as RTL (`designs/tournus_slice.json`). The engines run against the
+behavioural SRAM models of `tb/macros`, so the runs show the engines,
+wrappers and netlists working, not the memories. In the release run
+`final/test=bist` passed at both levels from all four starts.
+
+## RTL freeze and outlines
 
 The RTL is frozen from 85191d5. Later RTL changes need a reason from a
 report, a review finding or a failing test; none has been made since. The
@@ -46,58 +174,21 @@ outlines, derived from the final layouts of slice-06 and top-03:
 | slice | 95.634 x 198.72 um (1,771 sites by 736 rows) | 97.794 x 200.88 um, 19,645 um2 | 10,264.8 um2 of cells, taps and macros in slice-06, 54.0% of that core |
 | top | 499.42 x 248.92 um | 500.5 x 250 um, 125,125 um2 | the wider slices with the 10 um channels and the 78.6 um context-table column kept |
 
-Slice-08 uses the slice outline; top-04 uses the top outline.
-
-## Targets and results
-
-| target (specification) | limit | measured | run |
-|---|---|---|---|
-| checks per second, four slices | 4 per ns | 4.0 per ns | bench `workload` |
-| hit verdict latency | at most 6 cycles | 6 | bench, all runs |
-| invalidation to last acknowledgment | at most 7 cycles | 4 | bench `invalidate`, `moves` |
-| core clock, setup at SS with 5% OCV, slice | 1.0 GHz | +30.3 ps | signoff slice-08 |
-| core clock, setup at SS with 5% OCV, top | 1.0 GHz | +36.5 ps, met in every mode and corner; flat +24.4 ps at SS | signoff top-04 (its timing reports), `make measure` on slice-08 and top-04 |
-| hold, slice | 0 ps | +15.4 ps, met in every mode and corner | signoff slice-08 |
-| hold, top (SS, TT, FF) | 0 ps | -3.9 ps at FF on one scan hop (u_sequencer.request_argument[13] to u_bist_control.pass_bits[10]/SI) in every mode; top-03 read -178.8 ps on 45 to 81 endpoints | signoff top-04 |
-| hold, flat across both levels (FF) | 0 ps | -12.1 ps in func and capture, on root-port inputs into the slices (rp3_req_sid to u_slice3's p0_sid); -3.9 ps in shift; +19.7 ps at SS | `make measure` on slice-08 and top-04 |
-| slice utilization, final layout | 54% | 55.86% (30,383 cells; the 20 ps hold margin added 3,441 buffers, see `runs/slice-08-route.rst`) | `make measure` on slice-08 |
-| slice cells | about 25,000 | 30,383 with `CACHE_ENTRIES` at 48 | slice-08 |
-| top's own cells | about 14,000 | 10,337, under the estimate with all function built | `make measure` on top-04 |
-| all cells | about 114,000 | 131,869 (4 x 30,383 and 10,337) | slice-08, top-04 |
-| SLVT share of cells | at most 32% | slice 8.94%, top 9.07% | `make measure` on slice-08 and top-04 |
-| insertion from the top root, clk flops | 595 ps | 419.8 ps at SS | `make measure` on slice-08 and top-04 |
-| insertion from the top root, axil_clk flops | 714 ps | 465.2 ps at SS | `make measure` on slice-08 and top-04 |
-| insertion inside a slice | 350 ps | 262.5 ps at SS (view) | slice-08 |
-| skew, clk, flat | 100 ps | 94.8 ps at SS, 77.6 ps at FF (top-03: 131.6 and 104.3 ps) | `make measure` on slice-08 and top-04 |
-| skew, inside each level | 100 ps | slice 52.8 ps (367.0 to 419.8 ps), top 71.7 ps (325.0 to 396.7 ps) at SS | `make measure` on slice-08 and top-04 |
-| static IR drop at 1.25x the power virus | 3% a rail | VDD 2.25%, VSS 2.60% over both levels with the SRAMs at the specification's figures (estimate); 3.31% and 3.88% with their Liberty power added as sign-off counts it | `make measure-ir` on the power of slice-06 and top-03b |
-| static IR drop at the power virus, sign-off | slice 0.5%, top 1.9% | slice 0.338%; top VDD 1.13%, VSS 1.29% (top-03b: 2.27%, 2.75%), after the denser slice supply pins (`runs/top-ir-split.rst`) | signoff slice-08c, top-04 |
-| router violations | 0 | 0 at both levels | slice-08, top-04 |
-
-Timing that touches the SRAM macros rests on their typical-only models, and
-IR figures rest on the specification's SRAM power, so both are estimates.
-runs/ keeps the table of runs and a record of each run that decided
-something.
-
-## Sign-off runs
-
-| level | run | result |
-|---|---|---|
-| slice | slice-08c, whole, `--record` | SIGNOFF PASS: 28 checks pass, among them DRC, LVS, equivalence, gate-level simulation, power (31.79 mW), IR (0.338% against 0.5%), setup (+30.3 ps at SS) and hold (+15.4 ps); mutants 86.7%. The earlier whole run slice-08 failed only on the two pending rows that it had made obsolete |
-| top | top-04, whole, `--record` | SIGNOFF FAIL: 25 checks pass, among them DRC, LVS, equivalence, gate-level simulation, power, structure with the lockup latch, crossings, clocks and mutants (only the equivalent epoch mutant survives). IR failed only on its pending row, which the run made obsolete (VDD 1.13%, VSS 1.29% against 1.9%) and which is removed. Open: slack (one hold hop, -3.9 ps at FF), electrical (nine slew pins) and levels (it read slice-08, not slice-08c) |
-
 ## Documents
 
 - `doc/plan.rst`: the specification, with the pipeline, floorplan, clocking
   and the derived sizes and margins.
 - `doc/interface.rst`: ports, registers and ordering rules, enough to verify
   the design from.
+- `doc/integration.rst`: the integration notes for the hand-off views.
 - `doc/design_review.rst`: the review findings with their fixes and covering
   tests.
 - `doc/models.rst`: the protocol models and what they found.
 - `tb/README.rst`: the testbench runs, coverage and surviving mutants.
 - `tests/scan/README.rst`, `tests/xprop/README.rst`, `flow/measure/README.rst`:
   the project's own checks.
+- `runs/`: the table of runs (`runs.csv`), a record of each run that decided
+  something, and the release run.
 
 ## Tools
 
@@ -117,36 +208,26 @@ the ASAP7 platform, OpenSTA (`sta`), Icarus Verilog, KLayout, and rumur
 | `make slice-final`, `make slice-views` | the slice from synthesis to GDS, then its LEF and one Liberty view and SPEF a corner |
 | `make top-final`, `make top-views` | the top to GDS with the slice's GDS merged in, then its views |
 | `make top-eco`, `make slice-eco` | the ECO stage of `flow/eco.mk` (one corner a session) on a final database, into `6_eco.odb`; the top's route runs the bus hold stage after global routing and this ECO stage after detailed routing itself |
-| `make handoff` | the views of both levels for integration in `build/handoff`, listed in `doc/integration.rst` |
+| `make handoff` | the hand-off views of both levels in `build/handoff` (above) |
 | `make signoff` | every level from the sources to GDS, the whole `signoff` run of each with `--record`, the project's own checks, and the hand-off views |
 | `make scan-check`, `make xprop`, `make measure` | the project's own checks on the final layouts |
+| `make slice-picture`, `make top-picture` | the floorplan pictures in `runs/` |
 | `make early` | `signoff --early` on both levels |
 
-`build/` holds every output. It may be a link to another disk. A slice run to
-GDS takes about 3.5 hours on 8 threads (2 hours 44 minutes of it detailed
-routing in slice-08), the top about 65 minutes on 6.
+`build/` holds every output. It may be a link to another disk. In the
+release run, the slice took 65 minutes from synthesis to GDS on 8 threads (47 minutes of it detailed routing), the top 48 minutes, and the sign-off runs 12 minutes (slice) and 21 minutes (top); all of `make signoff` took 3 hours 0 minutes, from 03:16 to 06:16 UTC.
 
 ## Checks of the project's own
 
-| check | where | state |
+| check | where | state in the release run |
 |---|---|---|
-| floorplan and scan targets of the placed slice | `flow/scripts/check_floorplan.tcl`, in ci | passes on the 48-entry slice; fails as it should on `tests/cases/slice_config_m7.mk` |
-| protocol models | `model/`, `make model` | both pass; each of eight rules switched off gives its counterexample |
-| scan shift simulation through all five chains | `make scan-check` | chain 4 is ordered by clock with one lockup latch, and the check faults any clock change without one; the top's placed netlist of the new stitch passes, top-03's final netlist (no latch) now fails with 86 faults until top-04 replaces it; `make scan-check-selftest` breaks a link and removes the latch, each caught |
-| four-state simulation, no unknown control output after reset | `make xprop` | passes on the RTL and the final netlists of slice-06 and top-03; `make xprop-selftest` (resets released too early) is caught |
-| flat timing, insertion and skew from the top root, utilization, SLVT share, IR drop at 1.25 times the virus | `make measure` | last whole run on slice-06 and top-03: misses flat hold and flat skew (above); the IR part now reads sign-off's feed points and power and equals sign-off at 1.0 times within 0.2%; `make measure-selftest` feeds broken inputs, each caught |
-| hand-off views | `make handoff` | tried on slice-06 and top-03b; each input check fails once on a bad input |
+| floorplan and scan targets of the placed slice | `flow/scripts/check_floorplan.tcl`, in ci | passes on the 48-entry slice in ci; fails as it should on `tests/cases/slice_config_m7.mk` |
+| protocol models | `model/`, `make model` | not part of `make signoff`; run on 149b72b beside the release run: both pass (1,241,544 and 2,295,956 states), and each of eight rules switched off gives its counterexample |
+| scan shift simulation through all five chains | `make scan-check` | passed on both final netlists: the slice's chain of 5,833 flops, and at the top all five chains (4 x 5,833 through the slices, chain 4 with 1,313 `clk` flops, the lockup latch and 172 `axil_clk` flops), each shifted through with no mismatch; `make scan-check-selftest` breaks a link and bypasses the latch, each caught on the release build |
+| four-state simulation, no unknown control output after reset | `make xprop` | passed (`XPROP PASS`) on the RTL and on both final netlists; `make xprop-selftest` (resets released too early) is caught on the release build |
+| flat timing, insertion and skew from the top root, utilization, SLVT share, IR drop at 1.25 times the virus | `make measure` | MEASURE PASS: 34 figures pass and 15 are information only (`build/measure/summary.txt`); `make measure-selftest` feeds broken inputs, each caught on the release build |
+| hand-off views | `make handoff` | passed: 38 files for the slice and 56 for the top, each listed in its `MANIFEST.txt`; each input check fails once on a bad input |
+| pin maps and timing excerpts for the records | `make handoff-records`, `make handoff-selftest` | wrote `runs/release-1.0/`; both scripts refuse a broken input (`tests/handoff/`, run on the release build) |
 
 The `signoff` command is not wrapped or tested here. Where one of its items is
 open, `signoff/pending` says why.
-
-## Open items
-
-`signoff/pending` is empty. Open now:
-
-- `make signoff` has not yet run whole from a clean checkout, which is the
-  closing run; release 1.0 has not been made;
-- `doc/integration.rst` still quotes top-03's figures, and the targets table
-  above those of slice-08 and top-04;
-- the ECO's detailed route of top-08 stuck at 103 spacing markers between
-  clock wires and the rails, for a cause not found; top-09's routed clean.
