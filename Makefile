@@ -9,14 +9,20 @@ include tests/scan/scan.mk
 include tests/xprop/xprop.mk
 include flow/measure/measure.mk
 include flow/handoff.mk
+include eco/eco.mk
+include flow/eco/functional.mk
+include flow/eco/release.mk
 
 SIGNOFF_TOP = signoff/tournus.toml
 SIGNOFF_SLICE = signoff/tournus_slice.toml
+SIGNOFF_TOP_ECO = signoff/tournus_eco.toml
+SIGNOFF_SLICE_ECO = signoff/tournus_slice_eco.toml
 
-.PHONY: help model bench mutants coverage early ci signoff
+.PHONY: help model bench mutants coverage early ci signoff signoff-1.0
 
 help:
 	@echo "targets: model bench mutants early ci slice-final slice-views top-final top-views handoff signoff scan-check xprop measure"
+	@echo "1.1: eco-slice eco-top eco-top-views eco-checks eco-handoff signoff; 1.0 alone: signoff-1.0"
 
 # protocol models, outside ci
 model:
@@ -36,14 +42,39 @@ early: slice-place top-netlist
 	signoff run $(SIGNOFF_SLICE) --early $(SLICE_RESULTS)/3_place.odb --out build/signoff/early-slice
 	signoff run $(SIGNOFF_TOP) --early $(TOP_NETLIST) --out build/signoff/early-top
 
-# every level from the sources to GDS, the whole sign-off run of each with its
-# record, the project's own checks and the hand-off views. The slice's
-# sign-off runs beside the top's flow, which reads only the slice's views and
-# GDS; the top's sign-off starts after both, since its levels check reads the
-# slice's run.
+# Version 1.1: every level of 1.0 from the sources to GDS, the ECO on both,
+# the whole sign-off run of each 1.1 level with its record, the project's own
+# checks on the 1.1 layouts and the 1.1 hand-off. The slice's sign-off runs
+# beside the top's ECO, which reads only the slice's views and GDS; the top's
+# sign-off starts after both, since its levels check reads the slice's run.
 SIGNOFF_SLICE_CORES ?= 6
 SIGNOFF_TOP_CORES ?= 14
 signoff:
+	$(MAKE) --no-print-directory slice-final
+	$(MAKE) --no-print-directory slice-views
+	$(MAKE) --no-print-directory top-views
+	$(MAKE) --no-print-directory eco-slice
+	mkdir -p $(dir $(ECO_SLICE_RUN))
+	signoff run $(SIGNOFF_SLICE_ECO) --record --out $(ECO_SLICE_RUN) -j $(SIGNOFF_SLICE_CORES) \
+		> $(ECO_SLICE_RUN).log 2>&1 & \
+	job=$$!; \
+	$(MAKE) --no-print-directory eco-top eco-top-views; \
+	views=$$?; \
+	wait $$job; \
+	slice=$$?; \
+	tail -40 $(ECO_SLICE_RUN).log; \
+	test $$views -eq 0 || exit 1; \
+	signoff run $(SIGNOFF_TOP_ECO) --record --out $(ECO_TOP_RUN) -j $(SIGNOFF_TOP_CORES); \
+	top=$$?; \
+	$(MAKE) --no-print-directory -k eco-checks; \
+	own=$$?; \
+	$(MAKE) --no-print-directory eco-handoff; \
+	handoff=$$?; \
+	echo "make signoff: slice $$slice, top $$top, own checks $$own, hand-off $$handoff (0 is a pass)"; \
+	test $$slice -eq 0 -a $$top -eq 0 -a $$own -eq 0 -a $$handoff -eq 0
+
+# version 1.0 alone, as its release run built and signed it off
+signoff-1.0:
 	$(MAKE) --no-print-directory slice-final
 	$(MAKE) --no-print-directory slice-views
 	mkdir -p build/signoff
@@ -69,10 +100,15 @@ signoff:
 ci:
 	.ci/run
 
-.PHONY: ci-function ci-slice ci-top
+.PHONY: ci-function ci-function-eco ci-slice ci-top
 ci-function:
 	signoff run $(SIGNOFF_TOP) --only lock,design,bench,mutants,coverage --out build/signoff/ci-top -j 6
 	signoff run $(SIGNOFF_SLICE) --only lock,design,bench --out build/signoff/ci-slice -j 2
+
+# the same checks on the 1.1 sources, patched in build/eco/src
+ci-function-eco: eco-sources
+	signoff run signoff/tournus_eco.toml --only lock,design,bench,mutants,coverage --out build/signoff/eco-function-top -j 6
+	signoff run signoff/tournus_slice_eco.toml --only lock,design,bench --out build/signoff/eco-function-slice -j 2
 
 # the slice placed and legalized, so that halos and supplies can be judged
 ci-slice:

@@ -8,7 +8,8 @@ plan. The plan (Tournus-SPC design plan) has been corrected for every row.
 Rows F1 to F11 come from the first full pass through layout and sign-off
 (runs slice-06 and top-03), F12 from flat timing of slice-08 and top-04,
 and F13 and F14 from the top's port skew (top-05 to top-08) and flat timing of
-top-05; they are listed under Closure below.
+top-05; they are listed under Closure below. Rows E1 to E3 come from the
+review of the version 1.1 change and are listed under Version 1.1.
 Testbench runs are named by their ``+test=`` argument.
 
 .. list-table::
@@ -339,3 +340,42 @@ Closure
      - ``flow/measure/stitch_spef.py`` joins both parts of each such net
        into one network, read last in each flat session.
      - ``make measure`` flat and boundary hold, ``make measure-selftest``
+
+Version 1.1
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - row
+     - case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - E1
+     - The 1.0 register block forwards slice registers w 0 to 5 only, so a
+       write to 0x1018 + 0x100 N gets SLVERR and clears nothing, and the
+       count could never be read. The 1.0 interface said OKAY there.
+     - high
+     - The decode widens to w 0 to 6, register 7 stays unmapped, the
+       testbench's unmapped lists drop 0x1018 + 0x100 N, and the interface
+       states the 1.0 erratum.
+     - ``fault_count``, ``windows``, ``moves``
+   * - E2
+     - A clock gate for the count is a new tree cell. It breaks the frozen
+       clock tree, drives 16 clock pins past the slew limit and adds hold
+       buffers on the new scan hops.
+     - medium
+     - No gate. The 16 registers take an enable at D and hang on an
+       existing leaf of the slice's ungated tree.
+     - ECO sign-off of the slice (frozen, clocks, electrical, slack)
+   * - E3
+     - A clear that races a verdict was defined at an edge inside the
+       slice, which the ports cannot see, so a check at the ports would
+       need an unspecified spine delay.
+     - medium
+     - The clear and read rules are stated at the ports, with the verdicts
+       between the taking edge and the response left free.
+     - ``fault_count`` (a faulted verdict every cycle across a clear and
+       reads)

@@ -27,10 +27,15 @@ Views
 final layouts and views of the flow, the whole sign-off run of each level
 (``HANDOFF_SLICE_RUN``, ``HANDOFF_TOP_RUN``) and the flat timing and
 activity of ``make measure``, and it stops on an input that is missing or
-that belongs to another layout. Each folder has a ``MANIFEST.txt`` that lists
-every file with its size and the run or file it came from. Corners are SS
-(0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C) of the ASAP7 PDK, and
-modes are ``func``, ``shift`` and ``capture``.
+that belongs to another layout. Each folder has a ``MANIFEST.txt`` that gives
+the version on its first line (``HANDOFF_VERSION``, 1.0 for ``make handoff``)
+and lists every file with its size and the run or file it came from.
+``make eco-handoff`` gathers the same views of version 1.1 into
+``build/handoff-1.1`` from the ECO's layouts and views, the sign-off runs of
+``signoff/tournus_slice_eco.toml`` and ``signoff/tournus_eco.toml``, and
+``make eco-measure``. Corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and
+FF (0.77 V, 0 C) of the ASAP7 PDK, and modes are ``func``, ``shift`` and
+``capture``.
 
 .. list-table::
    :header-rows: 1

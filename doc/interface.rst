@@ -9,6 +9,10 @@ block of the top ``tournus``. This document gives what is seen at the ports and
 registers of both levels, with enough detail to verify the design from it.
 Widths are in bits, times in cycles of ``clk`` unless stated otherwise.
 
+The document describes version 1.1, which adds a fault count to each slice
+and leaves every port, pin, latency and throughput of version 1.0 as it was.
+Where the two versions differ, the text names the version.
+
 Top-level ports
 ---------------
 
@@ -482,7 +486,7 @@ with OKAY.
    * - 0x0000
      - ``ID``
      - RO
-     - 0x5350_4301
+     - 0x5350_4302 (1.0: 0x5350_4301)
    * - 0x0004
      - ``CONTROL``
      - W
@@ -534,7 +538,7 @@ with OKAY.
    * - 0x1000 + 0x100 N + 4 w
      - slice N register w
      - see below
-     - forwarded to slice N over the spine
+     - w 0 to 6 (1.0: 0 to 5), forwarded to slice N over the spine
 
 Sequencer status codes (``SEQ_RESULT`` bits 14:12): 0 done, 1 directory entry
 not valid, 2 index out of range, 3 context not valid (MOVE), 4 uncorrectable
@@ -577,8 +581,15 @@ such an access is returned once the slice has answered.
      - ``SLICE_STATUS``
      - RO
      - 6:0 tracker entries in use, 8 pipeline idle, 9 row access busy
+   * - 6
+     - ``FAULT_COUNT`` (1.1)
+     - RO, a write clears
+     - 15:0 faulted verdicts of root port N, saturating at 0xFFFF, 31:16 zero
+   * - 7
+     - none
+     - unmapped
+     - reads zero with SLVERR, writes get SLVERR
 
-Slice registers 6 and 7 read zero with OKAY, and writes to them are ignored.
 A write to ``ROW`` with bit 16 set writes the staging register into the row;
 with bit 16 clear it loads the row into the staging register. The access
 waits for a bubble that the slice makes by lowering ready, and the register
@@ -588,6 +599,29 @@ A row write and requests of that domain: a request accepted before the write
 to ``ROW`` that does not wait in the miss buffer is checked against the old
 row. A request accepted after the write's response is checked against the new
 row. Others may see either row.
+
+``FAULT_COUNT`` counts the verdicts of its root port that have a cause other
+than 0, that is every cycle in which the controller samples ``rpN_vdt_valid``
+1 and ``rpN_vdt_grant`` 0. Each slice counts its own port. The rules below
+are stated at the ports, because an access reaches the slice some cycles after
+the register bus takes it.
+
+* A write clears every faulted verdict that was sampled at or before the edge
+  that took the write, and none that was sampled after the edge that took the
+  write's response. A verdict sampled in between may be cleared or counted.
+* A read returns every faulted verdict that has not been cleared and was
+  sampled at or before the edge that took the read, and none that was sampled
+  after the edge that took the read's response. A verdict sampled in between
+  may be in the value or not.
+* The count holds at 0xFFFF until it is cleared.
+* A write of any value clears the count and is answered OKAY.
+* ``rst_n`` clears the count. ``axil_rst_n``, BIST and ``CONTROL`` bit 1 leave
+  it unchanged.
+
+In 1.0 the register block forwards w 0 to 5 only, so slice registers 6 and 7
+are both unmapped. Reads of them return zero with SLVERR, and writes to them
+get SLVERR. This is an erratum of the 1.0 specification, which stated OKAY for
+them.
 
 BIST
 ----

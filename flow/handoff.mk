@@ -4,6 +4,7 @@
 # makes it.
 HANDOFF ?= build/handoff
 HANDOFF_WORK = $(HANDOFF)/work
+HANDOFF_VERSION ?= 1.0
 HANDOFF_SLICE_RUN ?= build/signoff/tournus_slice
 HANDOFF_TOP_RUN ?= build/signoff/tournus
 HANDOFF_MEASURE ?= $(MEASURE)
@@ -14,6 +15,19 @@ HANDOFF_CORNERS = ss:slow:SS tt:typ:TT ff:fast:FF
 HANDOFF_ACTIVITY = $(HANDOFF_MEASURE)/activity
 HANDOFF_ACTIVITY_SOURCES = $(or $(wildcard $(HANDOFF_ACTIVITY)/obj/*__verFiles.dat),$(HANDOFF_ACTIVITY)/obj/verFiles.dat)
 , := ,
+
+# layouts and views of the version, and the targets that make each input
+HANDOFF_SLICE_RESULTS ?= $(SLICE_RESULTS)
+HANDOFF_SLICE_VIEWS ?= $(SLICE_VIEWS)
+HANDOFF_TOP_RESULTS ?= $(TOP_RESULTS)
+HANDOFF_TOP_VIEWS ?= $(TOP_VIEWS)
+HANDOFF_TOP_SETTINGS ?= SLICE_VIEWS=$(abspath $(HANDOFF_SLICE_VIEWS))
+HANDOFF_SLICE_MAKE ?= slice-final
+HANDOFF_SLICE_VIEWS_MAKE ?= slice-views
+HANDOFF_TOP_MAKE ?= top-final
+HANDOFF_TOP_VIEWS_MAKE ?= top-views
+HANDOFF_TIMING_MAKE ?= measure-timing
+HANDOFF_ACTIVITY_MAKE ?= measure-activity MEASURE=$(HANDOFF_MEASURE)
 
 .PHONY: handoff handoff-slice handoff-top
 handoff: handoff-slice handoff-top
@@ -44,9 +58,9 @@ define handoff_inputs
 	cmp -s $(4)/layout/final.v $(2)/6_final.v \
 		|| { echo "handoff: sign-off run $(4) is of another layout than $(2)/6_final.v"; exit 1; }
 	for file in virus_1.0.saif workload.log; do \
-		$(call handoff_need,$(HANDOFF_ACTIVITY)/$$file,make measure-activity MEASURE=$(HANDOFF_MEASURE)); \
+		$(call handoff_need,$(HANDOFF_ACTIVITY)/$$file,make $(HANDOFF_ACTIVITY_MAKE)); \
 	done
-	$(call handoff_need,$(HANDOFF_ACTIVITY_SOURCES),the build of make measure-activity)
+	$(call handoff_need,$(HANDOFF_ACTIVITY_SOURCES),the build of make $(HANDOFF_ACTIVITY_MAKE))
 endef
 
 # layout, abstract, Liberty and SPEF a corner, netlists:
@@ -123,32 +137,32 @@ endef
 
 # The slice's activity is that of u_slice0, as in the slice's own sign-off run.
 handoff-slice:
-	$(call handoff_inputs,tournus_slice,$(SLICE_RESULTS),$(SLICE_VIEWS),$(HANDOFF_SLICE_RUN),slice-final,slice-views)
-	$(call handoff_views,tournus_slice,$(SLICE_RESULTS),$(SLICE_VIEWS),M7)
+	$(call handoff_inputs,tournus_slice,$(HANDOFF_SLICE_RESULTS),$(HANDOFF_SLICE_VIEWS),$(HANDOFF_SLICE_RUN),$(HANDOFF_SLICE_MAKE),$(HANDOFF_SLICE_VIEWS_MAKE))
+	$(call handoff_views,tournus_slice,$(HANDOFF_SLICE_RESULTS),$(HANDOFF_SLICE_VIEWS),M7)
 	python3 flow/handoff/check_view.py gds $(HANDOFF)/tournus_slice/tournus_slice.gds --design tournus_slice
 	$(call handoff_ir,tournus_slice,$(HANDOFF_SLICE_RUN))
 	$(call handoff_timing,tournus_slice,$(HANDOFF_SLICE_RUN))
-	$(call handoff_sdc,tournus_slice,$(SLICE_RESULTS),$(SLICE_CONFIG),constraints/tournus_slice.sdc)
+	$(call handoff_sdc,tournus_slice,$(HANDOFF_SLICE_RESULTS),$(SLICE_CONFIG),constraints/tournus_slice.sdc)
 	python3 flow/handoff/saif_scope.py $(HANDOFF_ACTIVITY)/virus_1.0.saif $(HANDOFF)/tournus_slice/tournus_slice.virus.saif \
 		--path measure_activity/tb/dut/u_slice0 --workload $(HANDOFF_ACTIVITY)/workload.log \
-		--sources $(HANDOFF_ACTIVITY_SOURCES) --netlist $(SLICE_RESULTS)/6_final.v
+		--sources $(HANDOFF_ACTIVITY_SOURCES) --netlist $(HANDOFF_SLICE_RESULTS)/6_final.v
 	$(call handoff_note,tournus_slice,tournus_slice.virus.saif,flow/handoff/saif_scope.py: u_slice0 of $(HANDOFF_ACTIVITY)/virus_1.0.saif)
-	python3 flow/handoff/manifest.py $(HANDOFF)/tournus_slice $(HANDOFF_WORK)/tournus_slice.sources
+	python3 flow/handoff/manifest.py $(HANDOFF)/tournus_slice $(HANDOFF_WORK)/tournus_slice.sources --version $(HANDOFF_VERSION)
 
 # The top's sign-off run must carry the slices' current, which it takes from
 # the slice's own run. Without it the IR map shows the top's logic alone. The
 # flat timing must come from these two netlists.
 handoff-top:
-	$(call handoff_inputs,tournus,$(TOP_RESULTS),$(TOP_VIEWS),$(HANDOFF_TOP_RUN),top-final,top-views)
+	$(call handoff_inputs,tournus,$(HANDOFF_TOP_RESULTS),$(HANDOFF_TOP_VIEWS),$(HANDOFF_TOP_RUN),$(HANDOFF_TOP_MAKE),$(HANDOFF_TOP_VIEWS_MAKE))
 	for mode in $(HANDOFF_MODES); do \
 		for corner in SS FF; do \
 			for file in $${mode}_$$corner.txt $${mode}_$$corner/paths.rpt $${mode}_$$corner/boundary.rpt; do \
-				$(call handoff_need,$(HANDOFF_MEASURE)/timing_flat_$$file,make measure-timing); \
+				$(call handoff_need,$(HANDOFF_MEASURE)/timing_flat_$$file,make $(HANDOFF_TIMING_MAKE)); \
 			done; \
-			for level in top:$(TOP_RESULTS) slice:$(SLICE_RESULTS); do \
+			for level in top:$(HANDOFF_TOP_RESULTS) slice:$(HANDOFF_SLICE_RESULTS); do \
 				named=$$(sed -n "s/^$${level%%:*}_netlist *//p" $(HANDOFF_MEASURE)/timing_flat_$${mode}_$$corner.txt); \
 				cmp -s "$$named" $${level#*:}/6_final.v || { echo "handoff: $(HANDOFF_MEASURE)/timing_flat_$${mode}_$$corner.txt" \
-					"was timed on '$$named', not $${level#*:}/6_final.v (make measure-timing)"; exit 1; }; \
+					"was timed on '$$named', not $${level#*:}/6_final.v (make $(HANDOFF_TIMING_MAKE))"; exit 1; }; \
 			done; \
 		done; \
 	done
@@ -158,12 +172,12 @@ handoff-top:
 		top >= 4 * slice or sys.exit(f"handoff: {sys.argv[1]} draws {top:.1f} mW, less than four slices of " \
 			f"{sys.argv[2]} ({4 * slice:.1f} mW), so its IR run carried no slice current")' \
 		$(HANDOFF_TOP_RUN) $(HANDOFF_SLICE_RUN)
-	$(call handoff_views,tournus,$(TOP_RESULTS),$(TOP_VIEWS),M9)
+	$(call handoff_views,tournus,$(HANDOFF_TOP_RESULTS),$(HANDOFF_TOP_VIEWS),M9)
 	python3 flow/handoff/check_view.py gds $(HANDOFF)/tournus/tournus.gds --design tournus \
-		--block tournus_slice=$(SLICE_VIEWS)/tournus_slice.lef
+		--block tournus_slice=$(HANDOFF_SLICE_VIEWS)/tournus_slice.lef
 	$(call handoff_ir,tournus,$(HANDOFF_TOP_RUN))
 	$(call handoff_timing,tournus,$(HANDOFF_TOP_RUN))
-	$(call handoff_sdc,tournus,$(TOP_RESULTS),$(TOP_CONFIG),constraints/tournus.sdc,SLICE_VIEWS=$(abspath $(SLICE_VIEWS)))
+	$(call handoff_sdc,tournus,$(HANDOFF_TOP_RESULTS),$(TOP_CONFIG),constraints/tournus.sdc,$(HANDOFF_TOP_SETTINGS))
 	for mode in $(HANDOFF_MODES); do \
 		for corner in SS FF; do \
 			$(call handoff_take,$(HANDOFF_MEASURE)/timing_flat_$${mode}_$$corner.txt,tournus,timing/flat/$${mode}_$$corner.txt) \
@@ -176,9 +190,9 @@ handoff-top:
 	done
 	python3 flow/handoff/saif_scope.py $(HANDOFF_ACTIVITY)/virus_1.0.saif $(HANDOFF)/tournus/tournus.virus.saif \
 		--path measure_activity/tb/dut --workload $(HANDOFF_ACTIVITY)/workload.log --sources $(HANDOFF_ACTIVITY_SOURCES) \
-		--netlist $(TOP_RESULTS)/6_final.v --netlist $(SLICE_RESULTS)/6_final.v
+		--netlist $(HANDOFF_TOP_RESULTS)/6_final.v --netlist $(HANDOFF_SLICE_RESULTS)/6_final.v
 	$(call handoff_note,tournus,tournus.virus.saif,flow/handoff/saif_scope.py: dut of $(HANDOFF_ACTIVITY)/virus_1.0.saif)
-	python3 flow/handoff/manifest.py $(HANDOFF)/tournus $(HANDOFF_WORK)/tournus.sources
+	python3 flow/handoff/manifest.py $(HANDOFF)/tournus $(HANDOFF_WORK)/tournus.sources --version $(HANDOFF_VERSION)
 
 # Short records of the hand-off for runs/ (committed, unlike the views): the
 # pin map of each abstract, a timing excerpt of each sign-off run (the top's

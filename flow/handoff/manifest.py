@@ -1,16 +1,25 @@
 """Writes MANIFEST.txt of a hand-off folder from the sources noted for its files.
 
-usage: manifest.py FOLDER SOURCES
+usage: manifest.py FOLDER SOURCES --version VERSION
 
 SOURCES has a line FILE<TAB>ORIGIN for every file, FILE relative to FOLDER.
 A listed file that is missing or empty, and a file that is not listed, stop it.
+The manifest opens with the design's version.
 """
+import argparse
 import os
 import sys
 
 
 def main():
-    folder, sources = sys.argv[1:3]
+    parser = argparse.ArgumentParser()
+    parser.add_argument("folder")
+    parser.add_argument("sources")
+    parser.add_argument("--version", required=True)
+    args = parser.parse_args()
+    folder, sources = args.folder, args.sources
+    if not args.version or any(character.isspace() for character in args.version):
+        sys.exit(f"manifest.py: version '{args.version}' is empty or holds a space")
     origins = {}
     with open(sources) as stream:
         for number, line in enumerate(stream, start=1):
@@ -32,12 +41,12 @@ def main():
         sys.exit(f"manifest.py: {folder} lacks or has empty: {' '.join(missing)}")
 
     width = max(len(name) for name in origins)
-    lines = [f"{'file':<{width}}  {'bytes':>11}  origin"]
+    lines = [f"version {args.version}", f"{'file':<{width}}  {'bytes':>11}  origin"]
     for name in sorted(origins):
         lines.append(f"{name:<{width}}  {os.path.getsize(os.path.join(folder, name)):>11}  {origins[name]}")
     with open(os.path.join(folder, "MANIFEST.txt"), "w") as stream:
         stream.write("\n".join(lines) + "\n")
-    print(f"{folder}/MANIFEST.txt: {len(origins)} files")
+    print(f"{folder}/MANIFEST.txt: version {args.version}, {len(origins)} files")
 
 
 if __name__ == "__main__":

@@ -1,0 +1,92 @@
+# Slew, hold and setup repair of the ECO at one corner, on extracted
+# parasitics. The clock nets are dont_touch; new buffers are placed with the
+# rest locked, and the nets that they split are routed by route_changed.tcl
+# as in the edit.
+source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] eco_common.tcl]
+
+foreach name {ECO_IN ECO_OUT ECO_DEF ECO_CHANGED ECO_NEW_CELLS ECO_SPEF TOURNUS_SDC} {
+    if {![env_var_exists_and_non_empty $name]} {
+        error "repair_eco: $name is not set"
+    }
+}
+set session_corner $::env(CORNERS)
+if {[llength $session_corner] != 1} {
+    error "repair_eco: one corner a session, CORNERS is '$session_corner'"
+}
+set ::env(TOURNUS_CORNER_SESSION) 1
+
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_IN)
+set block [ord::get_db_block]
+
+read_spef $::env(ECO_SPEF)
+set ::clock_tree_built 1
+source $::env(TOURNUS_SDC)
+read_spef $::env(ECO_SPEF)
+
+set setup [sta::worst_slack -max]
+set hold [sta::worst_slack -min]
+puts [format "repair_eco: %s before repair: setup %.1f ps, hold %.1f ps" $session_corner $setup $hold]
+
+set pins_before [eco_net_pins]
+remove_fillers
+set before [$block getInsts]
+set clock_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+        lappend clock_nets [sta::find_net [$net getName]]
+    }
+}
+set_dont_touch $clock_nets
+set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+
+# new nets have no parasitics in the SPEF: they are estimated from placement
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+read_spef $::env(ECO_SPEF)
+if {$session_corner eq "slow"} {
+    repair_design
+}
+if {$hold < 0} {
+    repair_timing -hold -hold_margin 0.005
+}
+if {$session_corner eq "slow" && [sta::worst_slack -max] < 0} {
+    repair_timing -setup
+}
+
+set locked {}
+foreach inst $before {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+global_connect
+filler_placement $::env(FILL_CELLS)
+check_placement
+source_step_tcl POST FILLCELL
+
+set changed [eco_reroute $pins_before]
+set new_file [open $::env(ECO_NEW_CELLS) w]
+foreach inst [$block getInsts] {
+    if {$inst ni $before && ![string match FILLER* [$inst getName]]} {
+        puts $new_file [$inst getName]
+    }
+}
+close $new_file
+set changed_file [open $::env(ECO_CHANGED) w]
+foreach name $changed {
+    puts $changed_file $name
+}
+close $changed_file
+puts [format "repair_eco: %s: %d cells added, %d nets to route; setup %.1f ps, hold %.1f ps before routing" $session_corner \
+    [llength [split [string trim [read [set count_file [open $::env(ECO_NEW_CELLS)]]]] \n]] [llength $changed] [sta::worst_slack -max] [sta::worst_slack -min]]
+write_db $::env(ECO_OUT)
+write_def $::env(ECO_DEF)

@@ -39,6 +39,30 @@ project's own checks and the hand-off passed. `signoff/pending` is empty.
 | own checks | `make scan-check`, `make xprop` and `make measure` passed on the final layouts |
 | hand-off views | `make handoff` built every view of both levels (`build/handoff`, not committed) |
 
+## Version 1.1, not signed off
+
+Release 1.0 stays the current release. Version 1.1 adds per-port fault
+telemetry (slice register 6, `FAULT_COUNT`, forwarded by the top's register
+block, and `ID` 0x5350_4302), made as a functional ECO on the final 1.0
+databases; `doc/interface.rst` gives the register and the 1.0 erratum on
+registers 6 and 7. The RTL and testbench change is `eco/tournus-1.1.patch`,
+which `make eco-sources` applies to a copy in `build/eco/src`; the 1.0
+sources, constraints and flow are unchanged, so `make signoff-1.0` (or
+`make signoff` on tag `v1.0`) still builds 1.0. `make signoff` builds 1.0
+and then the ECO of both levels (`flow/eco/functional.mk`), and signs off
+`signoff/tournus_slice_eco.toml` and `signoff/tournus_eco.toml`.
+
+The first ECO of both levels ran stage by stage on a rebuilt 1.0 on
+2026-12-24 (`runs/eco-1.1-slice.rst`, `runs/eco-1.1-top.rst`), not yet as
+one `make signoff` from a clean checkout. Lock, frozen, equiv, rtl, slack,
+clocks, electrical, ir, power, the bench, coverage and mutants passed at
+both levels; setup and hold stayed within 1 ps of 1.0 (slice +27.9 ps SS
+and +3.6 ps FF, 245 cells added, 83 removed, 625 nets rerouted). Routing,
+DRC and LVS failed, because the ECO's router did not hold its new wires
+to the corner-spacing and end-of-line rules against the wires that it
+kept, and gate-level runs read `FAULT_COUNT` one below the bench's bound.
+Each miss stands in `signoff/pending`.
+
 ## Targets and results
 
 Every figure comes from the release run of 149b72b: the whole sign-off run
@@ -127,8 +151,10 @@ Open, and weaknesses known:
 
 `make handoff` gathers the views of both levels from the final layouts, the
 whole sign-off run of each level and `make measure` into `build/handoff`
-(not committed); `make signoff` ends with it. Each folder holds a
-`MANIFEST.txt` naming the run or file behind every view, and
+(not committed); `make signoff-1.0` ends with it. `make eco-handoff` gathers
+those of version 1.1 into `build/handoff-1.1`, and `make signoff` ends with
+that. Each folder holds a `MANIFEST.txt` that opens with the version and names
+the run or file behind every view, and
 `doc/integration.rst` describes them. The IR maps and short timing excerpts
 of the release run are committed in `runs/release-1.0/`.
 
@@ -209,8 +235,11 @@ the ASAP7 platform, OpenSTA (`sta`), Icarus Verilog, KLayout, and rumur
 | `make top-final`, `make top-views` | the top to GDS with the slice's GDS merged in, then its views |
 | `make top-eco`, `make slice-eco` | the ECO stage of `flow/eco.mk` (one corner a session) on a final database, into `6_eco.odb`; the top's route runs the bus hold stage after global routing and this ECO stage after detailed routing itself |
 | `make handoff` | the hand-off views of both levels in `build/handoff` (above) |
-| `make signoff` | every level from the sources to GDS, the whole `signoff` run of each with `--record`, the project's own checks, and the hand-off views |
-| `make scan-check`, `make xprop`, `make measure` | the project's own checks on the final layouts |
+| `make signoff` | version 1.1: every level of 1.0 from the sources to GDS, the ECO on both (`make eco-slice`, `make eco-top`, `make eco-top-views`), the whole `signoff` run of each 1.1 level with `--record` (`signoff/tournus_slice_eco.toml`, `signoff/tournus_eco.toml`), `make eco-checks` and `make eco-handoff` |
+| `make signoff-1.0` | version 1.0 alone, as its release run built and signed it off, with `make handoff` into `build/handoff` |
+| `make scan-check`, `make xprop`, `make measure` | the project's own checks on the final layouts of 1.0 |
+| `make eco-scan-check`, `make eco-xprop`, `make eco-measure`, `make eco-measure-activity` | the same checks on the 1.1 layouts, the 1.1 sign-off runs and the patched sources, into `build/scan-1.1`, `build/xprop-1.1` and `build/measure-1.1`; `make eco-checks` runs all four |
+| `make eco-handoff` | the hand-off views of 1.1 in `build/handoff-1.1` |
 | `make slice-picture`, `make top-picture` | the floorplan pictures in `runs/` |
 | `make early` | `signoff --early` on both levels |
 
