@@ -17,6 +17,24 @@ tournus,setup_slack_ns,0.054307
 tournus,synth_cells,7653
 tournus,timed_endpoints,12723
 tournus,wire_length_um,149821
+tournus_eco,bench_hit_checks_per_ns,4
+tournus_eco,bench_hit_latency_cycles,6
+tournus_eco,bench_inv_ack_cycles,4
+tournus_eco,bench_power_from_ns,7463
+tournus_eco,bench_power_to_ns,23110
+tournus_eco,cell_area_um2,1407.29
+tournus_eco,core_area_um2,124184
+tournus_eco,die_area_um2,125125
+tournus_eco,excepted_endpoints,24
+tournus_eco,exceptions,4
+tournus_eco,hold_slack_ns,0.009638
+tournus_eco,multicycles,3
+tournus_eco,period_ns,1
+tournus_eco,power_mw,23.6179
+tournus_eco,setup_slack_ns,0.053431
+tournus_eco,synth_cells,7563
+tournus_eco,timed_endpoints,12723
+tournus_eco,wire_length_um,154046
 tournus_slice,bench_hit_checks_per_ns,4
 tournus_slice,bench_hit_latency_cycles,6
 tournus_slice,bench_inv_ack_cycles,4
