@@ -102,9 +102,18 @@ The router does not hold its new wires to the corner-spacing and
 end-of-line rules against special wiring, so the wires that it made met
 held ones at those rules, and in one place on M5 it shorted to a held
 clock net. ``drt::check_drc`` on the 1.1 database finds 543 markers, most
-of them between a rerouted and a held net. The next attempt releases the
-held nets that ``check_drc`` names and routes them with the changed ones,
-until the checker finds none.
+of them between a rerouted and a held net; the same check on the 1.0 slice,
+which sign-off passed, finds 364, of which only 15 are corner spacing
+against 142 here, so corner spacing is the ECO's mark.
+
+A second attempt, run by hand on a copy and not part of the flow, released
+the 351 nets that those markers name and routed them with the changed ones
+(786 nets, no router marker at the end). ``check_drc`` then found 337
+markers, 190 of them corner spacing: releasing the named nets moved the
+misses to their new neighbours rather than removing them. The cause lies in
+how the router meets the held special wiring, which is the next thing to
+read (its corner-spacing rule against special shapes) before a third
+attempt.
 
 In gate-level simulation FAULT_COUNT reads one fewer than the bench's
 exact bound, on the patched synthesized netlist (seed 3) and on the 1.1
