@@ -154,7 +154,7 @@ index fcf5fd8..d358c59 100644
  
  Figures
 diff --git a/tb/tournus_tb.sv b/tb/tournus_tb.sv
-index 9da48c9..22bb84e 100644
+index 9da48c9..86f2b9c 100644
 --- a/tb/tournus_tb.sv
 +++ b/tb/tournus_tb.sv
 @@ -239,6 +239,10 @@ module tournus_tb;
@@ -176,18 +176,20 @@ index 9da48c9..22bb84e 100644
    int open_stream_invalidations [int];
    longint last_stream_invalidation_end [int];
    int open_all_invalidations = 0;
-@@ -524,6 +529,10 @@ module tournus_tb;
+@@ -524,6 +529,12 @@ module tournus_tb;
  
        // verdict
        if (vdt_valid[p] === 1'b1 && pin_rst_n) check_verdict(p, at_edge);
-+      if (vdt_valid[p] === 1'b1 && vdt_grant[p] !== 1'b1) begin
++      // FAULT_COUNT counts a faulted verdict at an edge with rst_n high: rst_n clears the count, so an
++      // edge with rst_n low (where a gate-level run starts from a random state) adds none
++      if (vdt_valid[p] === 1'b1 && vdt_grant[p] !== 1'b1 && pin_rst_n) begin
 +        fault_edges[p].push_back(at_edge);
 +        cause_count[p][vdt_cause[p]]++;
 +      end
        if (vdt_valid[p] === 1'b0 && core_running(at_edge) &&
            (vdt_tag[p] !== '0 || vdt_grant[p] !== 1'b0 || vdt_cause[p] !== '0 || vdt_window[p] !== '0 ||
             vdt_domain[p] !== '0 || vdt_tracked[p] !== 1'b0))
-@@ -639,7 +648,16 @@ module tournus_tb;
+@@ -639,7 +650,16 @@ module tournus_tb;
              entry.accept_edge <= last_stream_invalidation_end[entry.req.sid]) &&
            !established[p].exists(entry.req.sid)) begin
          established[p][entry.req.sid] = at_edge;
@@ -205,7 +207,7 @@ index 9da48c9..22bb84e 100644
        end
  
        // coherent writes
-@@ -959,6 +977,7 @@ module tournus_tb;
+@@ -959,6 +979,7 @@ module tournus_tb;
          else open_stream_invalidations[int'(c.sid)] = 1;
          for (int p = 0; p < PORTS; p++) begin
            if (established[p].exists(int'(c.sid))) established[p].delete(int'(c.sid));
@@ -213,7 +215,7 @@ index 9da48c9..22bb84e 100644
            possible_fills[p] += MISS_BUFFER_ENTRIES;
          end
        end else if (c.broadcast == BROADCAST_ALL) begin
-@@ -1260,7 +1279,7 @@ module tournus_tb;
+@@ -1260,7 +1281,7 @@ module tournus_tb;
      function automatic bit mapped(logic [15:0] address);
        if (address[1:0] != 2'b00) return 0;
        if (address <= REG_ERR_INJECT) return 1;
@@ -222,7 +224,7 @@ index 9da48c9..22bb84e 100644
        return 0;
      endfunction
  
-@@ -1282,6 +1301,10 @@ module tournus_tb;
+@@ -1282,6 +1303,10 @@ module tournus_tb;
          slice = int'(address[9:8]);
          w = int'(address[7:2]);
          if (w < 4) model.staging[slice][32 * w +: 32] = data;
@@ -233,7 +235,7 @@ index 9da48c9..22bb84e 100644
        end
      endtask
  
-@@ -1326,7 +1349,7 @@ module tournus_tb;
+@@ -1326,7 +1351,7 @@ module tournus_tb;
          REG_ECC_COUNT: check_ecc_count(data);
          REG_CPL_UNKNOWN: check_cpl_unknown(data, taken_edge, response_edge);
          REG_ERR_INJECT: if (data !== model.err_inject) fail($sformatf("ERR_INJECT reads %h, expected %h", data, model.err_inject));
@@ -242,7 +244,7 @@ index 9da48c9..22bb84e 100644
        endcase
      endtask
  
-@@ -1463,7 +1486,52 @@ module tournus_tb;
+@@ -1463,7 +1488,52 @@ module tournus_tb;
        end
      endtask
  
@@ -296,7 +298,7 @@ index 9da48c9..22bb84e 100644
        int slice;
        int w;
        slice = int'(address[9:8]);
-@@ -1473,6 +1541,8 @@ module tournus_tb;
+@@ -1473,6 +1543,8 @@ module tournus_tb;
            fail($sformatf("slice %0d STAGE%0d reads %h, expected %h", slice, w, data, model.staging[slice][32 * w +: 32]));
        end else if (w == SLICE_ROW) begin
          if (data !== 32'd0) fail($sformatf("slice %0d ROW reads %h", slice, data));
@@ -305,7 +307,7 @@ index 9da48c9..22bb84e 100644
        end else begin
          int in_use;
          bit quiet;
-@@ -1786,6 +1856,9 @@ module tournus_tb;
+@@ -1786,6 +1858,9 @@ module tournus_tb;
          unknown_events[p].delete();
          unknown_base[p] = 0;
          flush_base[p] = possible_fills[p];
@@ -315,7 +317,7 @@ index 9da48c9..22bb84e 100644
        end
        coherent.delete();
        prune_threshold = 4000;
-@@ -1920,6 +1993,7 @@ module tournus_tb;
+@@ -1920,6 +1995,7 @@ module tournus_tb;
        read_check(REG_CPL_UNKNOWN, data);
        check_last_latency();
        for (int s = 0; s < PORTS; s++) read_check(REG_SLICE_BASE + 16'(256 * s + 4 * SLICE_STATUS), data);
@@ -323,7 +325,7 @@ index 9da48c9..22bb84e 100644
        $display("FIGURE hit_latency_cycles %0d", worst_hit_latency);
      endtask
  
-@@ -2007,7 +2081,7 @@ module tournus_tb;
+@@ -2007,7 +2083,7 @@ module tournus_tb;
      endtask
  
      task automatic unmapped_accesses();
@@ -332,7 +334,7 @@ index 9da48c9..22bb84e 100644
                                        16'h1400, 16'h2000, 16'hFFFC};
        logic [31:0] data;
        longint taken_edge;
-@@ -2818,6 +2892,7 @@ module tournus_tb;
+@@ -2818,6 +2894,7 @@ module tournus_tb;
        command(OP_INVALIDATE_ALL, 0);
        repeat (40) @(negedge clk);
        run_bist(1, 1);
@@ -340,7 +342,7 @@ index 9da48c9..22bb84e 100644
        repeat (200) @(negedge clk);
        traffic_off();
        drain();
-@@ -2977,6 +3052,7 @@ module tournus_tb;
+@@ -2977,6 +3054,7 @@ module tournus_tb;
        // the staging registers belong to the slices, which the core reset clears
        for (int slice = 0; slice < PORTS; slice += 3)
          for (int w = 0; w < 4; w++) read_check(REG_SLICE_BASE + 16'(256 * slice + 4 * w), data);
@@ -348,7 +350,7 @@ index 9da48c9..22bb84e 100644
        drain();
        cold_check = 0;
        check_all_registers();
-@@ -3080,6 +3156,7 @@ module tournus_tb;
+@@ -3080,6 +3158,7 @@ module tournus_tb;
        cmd_data_value = 32'h0000_55AA;
        axil_random_delays = 1;
        for (int w = 0; w < 4; w++) read_check(REG_SLICE_BASE + 16'(256 * 1 + 4 * w), data);
@@ -356,7 +358,7 @@ index 9da48c9..22bb84e 100644
        check_all_registers();
        expect_status(1, 1);
        expect_pending_commands(2);
-@@ -3352,6 +3429,182 @@ module tournus_tb;
+@@ -3352,6 +3431,182 @@ module tournus_tb;
        hold_sid.delete();
      endtask
  
@@ -539,7 +541,7 @@ index 9da48c9..22bb84e 100644
      task automatic test_random();
        logic [31:0] data;
        logic [15:0] candidates [$];
-@@ -3435,10 +3688,11 @@ module tournus_tb;
+@@ -3435,10 +3690,11 @@ module tournus_tb;
              read_check(REG_CPL_UNKNOWN, data);
              read_check(REG_ECC_COUNT, data);
              read_check(REG_SLICE_BASE + 16'(256 * random_below(PORTS) + 4 * SLICE_STATUS), data);
@@ -552,7 +554,7 @@ index 9da48c9..22bb84e 100644
              read_check(address, data);
            end
            default: repeat (random_below(120)) @(negedge clk);
-@@ -3468,6 +3722,7 @@ module tournus_tb;
+@@ -3468,6 +3724,7 @@ module tournus_tb;
          "workload": watchdog_limit = 80_000;
          "bist": watchdog_limit = 100_000;
          "invalidate": watchdog_limit = 100_000;
@@ -560,7 +562,7 @@ index 9da48c9..22bb84e 100644
          default: watchdog_limit = 50_000;
        endcase
        case (test_name)
-@@ -3481,6 +3736,7 @@ module tournus_tb;
+@@ -3481,6 +3738,7 @@ module tournus_tb;
          "axil_reset": test_axil_reset();
          "tracker": test_tracker();
          "random": test_random();

@@ -18,8 +18,8 @@ proc eco_net_pins {} {
     return $pins
 }
 
-# wires of the nets whose pins changed since the snapshot go, so that global
-# routing gives them new guides; returns their names
+# wires of the nets whose pins changed since the snapshot go, so that
+# incremental global routing gives them new guides; returns their names
 proc eco_reroute {pins_before} {
     set block [ord::get_db_block]
     set changed {}
@@ -107,7 +107,7 @@ proc eco_ungated_leaves {} {
 # The router can stop on a pin
 # without an access point (DRT-1231) on a net that the ECO never touched,
 # next to a new cell: that net's wire goes as well and the route runs again.
-proc eco_detailed_route {} {
+proc eco_detailed_route {stem} {
     set block [ord::get_db_block]
     set arguments {}
     append_env_var arguments dbProcessNode -db_process_node 1
@@ -118,7 +118,7 @@ proc eco_detailed_route {} {
     append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
     append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
     append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-    lappend arguments -verbose 1 -output_drc [file join $::env(REPORTS_DIR) functional_eco_drc.rpt]
+    lappend arguments -verbose 1 -output_drc [file join $::env(REPORTS_DIR) ${stem}_drc.rpt]
     set_thread_count $::env(NUM_CORES)
 
     set attempt 1
@@ -151,13 +151,47 @@ proc eco_detailed_route {} {
     return [drt::detailed_route_num_drvs]
 }
 
-# nets named in the router's violation report
-proc eco_violating_nets {} {
-    set report [open [file join $::env(REPORTS_DIR) functional_eco_drc.rpt]]
-    set nets {}
-    foreach {match name} [regexp -all -inline {net:(\S+)} [read $report]] {
-        dict set nets $name 1
+# The ECO is routed in place, as the 1.0 closure ECO is
+# (flow/scripts/eco_route.tcl): incremental global routing records the nets
+# that the edits touch, and the detailed router starts from every wire of the
+# database. It may move wires of neighbouring nets to clear a marker; the
+# nets_rerouted figure of the sign-off counts them. Call eco_start_routing
+# before the first edit.
+proc eco_start_routing {} {
+    if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
+        source $::env(FASTROUTE_TCL)
+    } else {
+        set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+            -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+        set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+            $::env(ROUTING_LAYER_ADJUSTMENT)
     }
-    close $report
-    return [dict keys $nets]
+    source_env_var_if_exists PRE_GLOBAL_ROUTE_TCL
+    global_route -start_incremental
+}
+
+# after the edits: the changed nets lose their wires and get guides, and the
+# detailed router must leave no marker and no open net; returns the changed
+# nets
+proc eco_finish_routing {pins_before stem} {
+    set changed [eco_reroute $pins_before]
+    global_route -end_incremental -verbose
+    set block [ord::get_db_block]
+    set unguided 0
+    foreach name $changed {
+        set net [$block findNet $name]
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && ![llength [$net getGuides]]} {
+            incr unguided
+        }
+    }
+    puts "eco: [llength $changed] nets to route, $unguided of them without guides"
+    set violations [eco_detailed_route $stem]
+    if {$violations > 0} {
+        error "eco: $violations routing markers are left ([file join $::env(REPORTS_DIR) ${stem}_drc.rpt])"
+    }
+    check_antennas -report_file [file join $::env(REPORTS_DIR) ${stem}_antennas.log]
+    if {![design_is_routed]} {
+        error "eco: the design has unrouted nets"
+    }
+    return $changed
 }

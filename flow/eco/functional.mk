@@ -13,9 +13,7 @@ orfs_eco = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 ECO_WORK = build/eco
 ECO_CELL_MODELS = $(ASAP7_LIBERTY_MODELS) tests/scan/asap7_models.v
-ECO_SCRIPTS = flow/eco/functional_eco.tcl flow/eco/route_changed.tcl flow/eco/splice_wires.tcl flow/eco/def_wires.py \
-	flow/eco/repair_eco.tcl \
-	flow/eco/eco_common.tcl flow/eco/cones.py
+ECO_SCRIPTS = flow/eco/functional_eco.tcl flow/eco/repair_eco.tcl flow/eco/eco_common.tcl flow/eco/cones.py
 
 # patched sources, as the 1.1 design descriptions list them
 eco_files = $(shell python3 -c 'import json, sys; print(" ".join("$(CURDIR)/" + name for name in json.load(open(sys.argv[1]))["files"] if "/$(2)/" in name or "/common/" in name))' $(1))
@@ -46,45 +44,24 @@ $(ECO_SLICE_PATCH): $(ECO_SLICE_NETLIST) $(SLICE_RESULTS)/1_2_yosys.v flow/eco/c
 	python3 flow/eco/cones.py --old $(SLICE_RESULTS)/1_2_yosys.v --new $(ECO_SLICE_NETLIST) --top tournus_slice \
 		--liberty $(ASAP7_LIBERTY) --models $(ECO_CELL_MODELS) --work $(dir $@) --out $@
 
-# $(call eco_route,CONFIG,WORK,RESULTS,STAGE,IN,OUT,SETTINGS): the nets that
-# a stage changed are routed in a scratch session with every other wire held
-# (up to three rounds, each releasing the held nets that block a new pin),
-# and their wires are spliced into the stage's database
-define eco_route
-	rm -f $(3)/$(4)_released_nets.txt
-	for round in 1 2 3; do \
-		ECO_DEF=$(abspath $(3))/$(4).def ECO_CHANGED=$(abspath $(3))/$(4)_changed_nets.txt \
-		ECO_RELEASED=$(abspath $(3))/$(4)_released_nets.txt ECO_NEW_CELLS=$(abspath $(3))/$(4)_new_cells.txt \
-		ECO_ROUTED_DEF=$(abspath $(3))/$(4)_routed.def \
-			$(call orfs_eco,$(1),$(2),run $(7) DETAILED_ROUTE_END_ITERATION=30 \
-			RUN_SCRIPT=flow/eco/route_changed.tcl RUN_LOG_NAME_STEM=$(4)_route_$$round) && break; \
-		test $$round -lt 3 -a -s $(3)/$(4)_released_nets.txt || exit 1; \
-	done
-	python3 flow/eco/def_wires.py --def $(3)/$(4)_routed.def --out $(3)/$(4)_wires.tcl
-	ECO_IN=$(abspath $(3))/$(5) ECO_OUT=$(abspath $(3))/$(6) ECO_WIRES=$(abspath $(3))/$(4)_wires.tcl \
-		$(call orfs_eco,$(1),$(2),run $(7) RUN_SCRIPT=flow/eco/splice_wires.tcl RUN_LOG_NAME_STEM=$(4)_splice)
-endef
-
 # $(call eco_stages,CONFIG,WORK,START,RESULTS,PATCH,SETTINGS): the patch on
 # the final 1.0 layout (new cells placed with the 1.0 cells locked, new
-# registers in the chain and on a leaf) and its routing; then a report at
-# each corner on the extracted layout, whose SPEF the repair of slew, hold
-# and setup at SS reads; its buffers are routed the same way, and both
-# corners are reported again on 7_3_repaired.odb
+# registers in the chain and on a leaf), routed in place in the same session
+# (7_1_edit.odb); then a report at each corner on the extracted layout, whose
+# SPEF the repair of slew, hold and setup at SS reads; its buffers are routed
+# the same way, and both corners are reported again on 7_3_repaired.odb
 define eco_stages
 	mkdir -p $(4)
-	ECO_IN=$(abspath $(3)) ECO_OUT=$(abspath $(4))/7_0_edit.odb ECO_DEF=$(abspath $(4))/7_0_edit.def \
+	ECO_IN=$(abspath $(3)) ECO_OUT=$(abspath $(4))/7_1_edit.odb \
 	ECO_CHANGED=$(abspath $(4))/7_0_edit_changed_nets.txt ECO_NEW_CELLS=$(abspath $(4))/7_0_edit_new_cells.txt \
 	ECO_PATCH=$(abspath $(5)) ECO_RECORD=$(abspath $(4))/eco_changes.tsv \
 	ECO_CHAIN_IN=$(abspath $(dir $(3)))/scan_chain.tsv ECO_CHAIN_OUT=$(abspath $(4))/scan_chain.tsv \
-		$(call orfs_eco,$(1),$(2),run $(6) RUN_SCRIPT=flow/eco/functional_eco.tcl RUN_LOG_NAME_STEM=7_0_edit)
-	$(call eco_route,$(1),$(2),$(4),7_0_edit,7_0_edit.odb,7_1_edit.odb,$(6))
+		$(call orfs_eco,$(1),$(2),run $(6) RUN_SCRIPT=flow/eco/functional_eco.tcl RUN_LOG_NAME_STEM=7_1_edit)
 	$(call eco_report,$(1),$(2),$(4),7_1_edit,$(6))
-	ECO_IN=$(abspath $(4))/7_1_edit.odb ECO_OUT=$(abspath $(4))/7_2_repair.odb ECO_DEF=$(abspath $(4))/7_2_repair.def \
+	ECO_IN=$(abspath $(4))/7_1_edit.odb ECO_OUT=$(abspath $(4))/7_3_repaired.odb \
 	ECO_CHANGED=$(abspath $(4))/7_2_repair_changed_nets.txt ECO_NEW_CELLS=$(abspath $(4))/7_2_repair_new_cells.txt \
 	ECO_SPEF=$(abspath $(4))/7_1_edit.spef \
-		$(call orfs_eco,$(1),$(2),run $(6) CORNERS=slow RUN_SCRIPT=flow/eco/repair_eco.tcl RUN_LOG_NAME_STEM=7_2_repair)
-	$(call eco_route,$(1),$(2),$(4),7_2_repair,7_2_repair.odb,7_3_repaired.odb,$(6))
+		$(call orfs_eco,$(1),$(2),run $(6) CORNERS=slow RUN_SCRIPT=flow/eco/repair_eco.tcl RUN_LOG_NAME_STEM=7_3_repaired)
 	$(call eco_report,$(1),$(2),$(4),7_3_repaired,$(6))
 endef
 

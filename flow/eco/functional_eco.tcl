@@ -1,6 +1,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 
-foreach name {ECO_IN ECO_OUT ECO_DEF ECO_CHANGED ECO_NEW_CELLS ECO_PATCH ECO_RECORD} {
+foreach name {ECO_IN ECO_OUT ECO_CHANGED ECO_NEW_CELLS ECO_PATCH ECO_RECORD} {
     if {![env_var_exists_and_non_empty $name]} {
         error "functional_eco: $name is not set"
     }
@@ -96,6 +96,7 @@ proc reference_net {reference} {
 set pins_before [eco_net_pins]
 set cells_before [llength [$block getInsts]]
 remove_fillers
+eco_start_routing
 
 # new registers are the scan twins of the synthesized flops
 set new_insts {}
@@ -414,14 +415,14 @@ if {[llength $new_flops]} {
     }
 }
 global_connect
+
+# nets whose pins changed or moved lose their wires and are routed in place;
+# then fill
+set changed [eco_finish_routing $pins_before functional_eco]
 filler_placement $::env(FILL_CELLS)
 check_placement
 source_step_tcl POST FILLCELL
-
-# nets whose pins changed or moved lose their wires; route_changed.tcl
-# routes them alone, with every other wire held
-set changed [eco_reroute $pins_before]
-puts "functional_eco: [llength $new_insts] cells added, $removed removed, [llength $changed] nets to route"
+puts "functional_eco: [llength $new_insts] cells added, $removed removed, [llength $changed] nets routed"
 set changed_file [open $::env(ECO_CHANGED) w]
 foreach name $changed {
     puts $record "rerouted\t$name"
@@ -435,4 +436,3 @@ foreach inst $new_insts {
 }
 close $new_file
 write_db $::env(ECO_OUT)
-write_def $::env(ECO_DEF)

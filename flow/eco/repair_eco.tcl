@@ -1,11 +1,11 @@
 # Slew, hold and setup repair of the ECO at one corner, on extracted
 # parasitics. The clock nets are dont_touch; new buffers are placed with the
-# rest locked, and the nets that they split are routed by route_changed.tcl
-# as in the edit.
+# rest locked, and the nets that they split are routed in place as in the
+# edit.
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] eco_common.tcl]
 
-foreach name {ECO_IN ECO_OUT ECO_DEF ECO_CHANGED ECO_NEW_CELLS ECO_SPEF TOURNUS_SDC} {
+foreach name {ECO_IN ECO_OUT ECO_CHANGED ECO_NEW_CELLS ECO_SPEF TOURNUS_SDC} {
     if {![env_var_exists_and_non_empty $name]} {
         error "repair_eco: $name is not set"
     }
@@ -32,6 +32,7 @@ puts [format "repair_eco: %s before repair: setup %.1f ps, hold %.1f ps" $sessio
 
 set pins_before [eco_net_pins]
 remove_fillers
+eco_start_routing
 set before [$block getInsts]
 set clock_nets {}
 foreach net [$block getNets] {
@@ -69,11 +70,10 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 global_connect
+set changed [eco_finish_routing $pins_before repair_eco]
 filler_placement $::env(FILL_CELLS)
 check_placement
 source_step_tcl POST FILLCELL
-
-set changed [eco_reroute $pins_before]
 set new_file [open $::env(ECO_NEW_CELLS) w]
 foreach inst [$block getInsts] {
     if {$inst ni $before && ![string match FILLER* [$inst getName]]} {
@@ -86,7 +86,6 @@ foreach name $changed {
     puts $changed_file $name
 }
 close $changed_file
-puts [format "repair_eco: %s: %d cells added, %d nets to route; setup %.1f ps, hold %.1f ps before routing" $session_corner \
+puts [format "repair_eco: %s: %d cells added, %d nets routed; setup %.1f ps, hold %.1f ps on estimated parasitics" $session_corner \
     [llength [split [string trim [read [set count_file [open $::env(ECO_NEW_CELLS)]]]] \n]] [llength $changed] [sta::worst_slack -max] [sta::worst_slack -min]]
 write_db $::env(ECO_OUT)
-write_def $::env(ECO_DEF)
