@@ -170,11 +170,42 @@ proc eco_start_routing {} {
     global_route -start_incremental
 }
 
+# With their 1.0 wires in place, the router stopped in its third pass on a
+# scan flop's SE or SI pin that had no access point (DRT-1231; five pins,
+# every one SE or SI of an SDFH flop, in two attempts of 28 and 32 minutes on
+# the slice). The wires of every net on those pins go, so that the router
+# reaches the pins afresh; their guides stay.
+proc eco_release_scan_pins {} {
+    set nets {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]]} {
+            continue
+        }
+        foreach pin {SE SI} {
+            set iterm [$inst findITerm $pin]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]} {
+                continue
+            }
+            dict set nets [[$iterm getNet] getName] [$iterm getNet]
+        }
+    }
+    set released 0
+    foreach net [dict values $nets] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr released
+        }
+    }
+    puts "eco: $released nets on scan flops' SE and SI pins are routed again"
+}
+
 # after the edits: the changed nets lose their wires and get guides, and the
 # detailed router must leave no marker and no open net; returns the changed
 # nets
 proc eco_finish_routing {pins_before stem} {
     set changed [eco_reroute $pins_before]
+    eco_release_scan_pins
     global_route -end_incremental -verbose
     set block [ord::get_db_block]
     set unguided 0
