@@ -48,8 +48,11 @@ unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 read_spef $::env(ECO_SPEF)
+# with the flow's margins (SLEW_MARGIN, CAP_MARGIN), as every repair of
+# 1.0: without them, the in-place route that follows left seven pins of the
+# top at up to 203.1 ps against the 200 ps limit
 if {$session_corner eq "slow"} {
-    repair_design
+    repair_design_helper
 }
 if {$hold < 0} {
     repair_timing -hold -hold_margin 0.005
