@@ -9,7 +9,8 @@ Rows F1 to F11 come from the first full pass through layout and sign-off
 (runs slice-06 and top-03), F12 from flat timing of slice-08 and top-04,
 and F13 and F14 from the top's port skew (top-05 to top-08) and flat timing of
 top-05; they are listed under Closure below. Rows E1 to E3 come from the
-review of the version 1.1 change and are listed under Version 1.1.
+review of the version 1.1 change, and E4 and E5 from its first ECO runs
+(``runs/eco-1.1-slice.rst``); they are listed under Version 1.1.
 Testbench runs are named by their ``+test=`` argument.
 
 .. list-table::
@@ -379,3 +380,28 @@ Version 1.1
        between the taking edge and the response left free.
      - ``fault_count`` (a faulted verdict every cycle across a clear and
        reads)
+   * - E4
+     - Gate-level runs start from a random state, in which a port can show
+       a faulted verdict in the first edges of reset. The bench counted it,
+       while ``rst_n`` clears the count, so ``FAULT_COUNT`` read one below
+       the bench's exact bound in gate-level runs only (first 1.1 runs of
+       both levels).
+     - low (bench)
+     - The bench counts a faulted verdict for ``FAULT_COUNT`` only at an
+       edge with ``rst_n`` high, the reset rule of the interface.
+     - ``gatesim`` of both 1.1 levels, ``fault_count`` and ``workload``
+       from random and all-ones starts
+   * - E5
+     - Routing only the changed nets, with every other wire held as
+       special wiring, left the new wires too close to held ones under the
+       corner-spacing and end-of-line rules of M2 to M5 and one M5 short;
+       releasing the nets that the markers named moved the misses to new
+       neighbours.
+     - high (layout)
+     - The ECO is routed in place, as the 1.0 closure ECO: incremental
+       global routing of the changed nets, and detailed routing from every
+       wire of the database. The router rewrites wires of other nets near
+       its work, which ``nets_rerouted`` counts; the nets on scan flops' SE
+       and SI pins are routed afresh, since with their 1.0 wires the router
+       stopped on such pins (DRT-1231).
+     - ECO sign-off of both levels (routing, drc, lvs, frozen, goals)

@@ -16,8 +16,31 @@ the SRAM models are estimates (see SRAM models and estimates).
 
 Both levels are signed off: each gave SIGNOFF PASS in its whole sign-off run
 of the release run and again in ``signoff run --release``, and the
-project's own checks passed on the same layouts. ``signoff/pending`` is
-empty.
+project's own checks passed on the same layouts. ``signoff/pending`` was
+empty at that release and holds only a row of version 1.1 now.
+
+Version 1.1
+-----------
+
+Version 1.1 is the 1.0 layout with one functional ECO (Tournus-SPC
+interface, sections on the slice registers and the 1.0 erratum):
+
+- slice register 6 at ``0x1018 + 0x100 N`` is ``FAULT_COUNT``: bits 15:0
+  count the verdicts of root port N with a cause other than 0, saturating
+  at 0xFFFF, and bits 31:16 read zero. A write of any value clears it with
+  OKAY. ``rst_n`` clears it; ``axil_rst_n``, BIST and ``CONTROL`` bit 1 leave
+  it alone. Register 7 (``0x101C + 0x100 N``) stays unmapped (SLVERR).
+- ``ID`` reads 0x5350_4302.
+- Ports, pins, outlines, latency and throughput are those of 1.0.
+- The 16 count registers of each slice are scan flops on its chain, so the
+  slice's chain and chains 0 to 3 of the top have 5,849 flops (1.0: 5,833);
+  chain 4 keeps its 1,485 flops and its lockup latch.
+
+Version 1.1 is not signed off. In the working ECO runs of c1d5421
+(``runs/eco-1.1-slice.rst``, ``runs/eco-1.1-top.rst``) the slice gave
+SIGNOFF PASS (setup +27.4 ps at SS, hold +4.1 ps at FF, IR drop 0.340%,
+31.8 mW) and the top failed only on slew, seven pins up to 203.1 ps at SS
+(setup +53.9 ps, hold +8.8 ps at FF). The figures below are those of 1.0.
 
 Views
 -----

@@ -4,14 +4,16 @@ eco-1.1-top: the register block's change as an ECO on the final 1.0 top
 The 1.0 top was rebuilt from the committed sources (``make top-views``)
 and the top's part of ``eco/tournus-1.1.patch`` (slice window w 0 to 6,
 ``ID`` 0x5350_4302) was put into its final database by the stages of
-``flow/eco/functional.mk``, run stage by stage on 2026-12-24 beside the
-slice's ECO (``runs/eco-1.1-slice.rst``). The edit, its routing and the
-repair timed the slice with its 1.0 views, whose abstract equals the 1.1
-one byte for byte; the final report, the GDS merge and the sign-off run
-(``signoff run signoff/tournus_eco.toml --record``,
-``build/signoff/tournus_eco``) used the slice's 1.1 views and GDS. Version
-1.1 of the top is **not signed off**: 26 checks passed, and gatesim,
-routing, drc and levels failed.
+``flow/eco/functional.mk``. The first attempt (bac4d0d, 2026-12-24) held
+every untouched wire and failed routing and drc as the slice's did
+(``runs/eco-1.1-slice.rst``), with 147 corner-spacing and 20 end-of-line
+markers. The second run used the flow of c1d5421 (routing in place,
+design review E5): ``make eco-top-final`` on 2026-12-25 in a working
+checkout, against the slice's 1.1 views and GDS of the run in
+``runs/eco-1.1-slice.rst``; the sign-off run is ``signoff run
+signoff/tournus_eco.toml --record`` (``build/signoff/tournus_eco``).
+Version 1.1 of the top is **not signed off** in that run: 29 checks passed
+and ``electrical`` failed on slew (below).
 
 What the ECO did
 ----------------
@@ -24,9 +26,53 @@ changed points are the D inputs of ``rdata[31:0]``, ``rvalid``, ``bvalid``,
 and ``[2]`` of ``u_register_block``; the command and strobe registers,
 whose write decode also changed in the RTL, were proved unchanged, since
 the slice window never holds their addresses. 402 cells were copied in and
-408 swept; the repair at SS added four buffers for four slew misses of up
-to 215 ps on copied nets. Routing held every untouched wire, and released
-323 held nets that crossed a pin of a new cell.
+408 swept; in the first attempt the repair at SS added four buffers for four slew
+misses of up to 215 ps on copied nets.
+
+Routing in place
+----------------
+
+The edit session changed 806 nets; with the 1,264 nets on scan flops' SE
+and SI pins they were routed in place in 1,524 s (markers 3,429, 391, 202,
+0 after the passes). The repair at SS (setup +53.0 ps, hold +25.4 ps before
+it) added nine cells for slew and routed 18 changed nets and 1,573 scan
+nets in 1,068 s, with no marker left. Sign-off counts 411 cells added, 408
+removed, none moved or resized, and 2,325 nets rerouted.
+
+Results
+-------
+
+Worst slack at each mode and corner (``slack`` of sign-off; 1.0 from
+``signoff run signoff/tournus.toml --only slack`` on the rebuilt 1.0 top,
+``build/signoff/slack-1.0-top``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup 1.0
+     - setup 1.1
+     - hold 1.0
+     - hold 1.1
+   * - func
+     - SS / TT / FF
+     - +54.3 / +169.5 / +221.7 ps
+     - +53.9 / +168.0 / +220.4 ps
+     - +27.8 / +17.5 / +9.7 ps
+     - +25.9 / +16.8 / +8.8 ps
+   * - capture
+     - SS / TT / FF
+     - +70.4 / +311.3 / +357.8 ps
+     - +68.7 / +311.1 / +355.5 ps
+     - +27.8 / +17.5 / +9.7 ps
+     - +25.9 / +16.8 / +8.8 ps
+   * - shift
+     - SS / TT / FF
+     - +4,803 / +4,838 / +4,858 ps
+     - +4,802 / +4,836 / +4,856 ps
+     - +27.8 / +17.5 / +9.7 ps
+     - +25.9 / +16.8 / +8.8 ps
 
 .. list-table::
    :header-rows: 1
@@ -34,45 +80,44 @@ to 215 ps on copied nets. Routing held every untouched wire, and released
    * - figure
      - 1.0 (sign-off record)
      - 1.1 ECO (this run)
-   * - setup, SS
-     - +54.3 ps
-     - +53.4 ps
-   * - hold, FF
-     - +9.7 ps
-     - +9.6 ps
-   * - hold, SS
-     - (not recorded)
-     - +23.2 ps
    * - cells added / removed / resized / moved
      -
-     - 406 / 408 / 0 / 0
+     - 411 / 408 / 0 / 0
    * - nets rerouted
      -
-     - 1,536
+     - 2,325
+   * - router markers at the end
+     - 0
+     - 0 (edit and repair)
    * - IR drop
      - 1.130%
-     - 1.118%
+     - 1.292% (the cause of the rise was not examined)
+   * - power, with the four slices at 31.8 mW each
+     - 150.7 mW
+     - 150.8 mW
    * - cell area
      - 1,407.7 um2
-     - 1,407.3 um2
+     - 1,407.7 um2
 
-``frozen``, ``equiv``, ``rtl``, ``lvs``, slack, clocks, electrical, ir and
-the goals passed. The power figure, 23.6 mW, leaves out the four slices,
-whose own 1.1 run did not pass; 1.0's 150.7 mW counted them (4 x 31.8 mW
-from the slice's run).
+Time on this machine, beside the slice's and the release run's work: edit
+with its routing 26 min, each report under 1 min, repair with its routing
+19 min, final report and GDS 4 min, views 2 min; the sign-off run took 32
+min with ``-j 7``.
 
 What failed
 -----------
 
 ::
 
-   FAIL  routing  rules/Corner_Spacing/M3: 94 ... _00023_ and _00093_ at 92.367 209.113 um ...
-   FAIL  drc      rule/M3.S.6: 119 of 'Min. corner-to-corner spacing between two M3 : 20nm'
-   FAIL  levels   tournus_slice: no run of its own has judged this GDS
-   FAIL  gatesim  synth/test=workload: slice 0 FAULT_COUNT reads 00000aaf, expected 2737 to 2737
+   FAIL  electrical  slew/func/SS: 7 pins over; worst _07837_/A 0.2031 ns (at most 0.2), _09707_/B 0.203 ns
 
-Routing and drc have the cause given in ``runs/eco-1.1-slice.rst``: the
-router does not hold its new wires to the corner-spacing and end-of-line
-rules against the held special wiring. levels fails because the slice's
-1.1 run failed. The gate-level off-by-one of ``FAULT_COUNT`` is the
-slice's, seen here through the top's bench.
+The repair stage ran ``repair_design`` without the flow's margins, and the
+in-place route after it lengthened wires a little: seven pins ended 1.8 to
+3.1 ps over the 200 ps limit at SS. f637085 gives the repair the flow's
+margins (``repair_design_helper``, ``SLEW_MARGIN`` 20), as every repair of
+1.0 has. Counted on the final layouts with the limit lowered, 34 pins of
+the top and 18 of the slice lie over 160 ps, so the margin buffers a few
+more nets at each level. ``levels``, ``gatesim``, ``routing``, ``drc``,
+``lvs``, ``frozen``, ``equiv``, ``rtl`` and ``mutants`` passed; ``mutants``
+left one survivor (``g_spine[0].u_spine_port.message_epoch[3]``
+inverted), the equivalent epoch bit that ``tb/README.rst`` argues for 1.0.

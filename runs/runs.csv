@@ -19,5 +19,7 @@ top-08-clock,2026-12-23,tournus,5_route (ECO stopped),n/a,n/a,n/a,0,103 (ECO rou
 top-09-route,2026-12-23,tournus,6_final,54.3,0,9.7,0,0,10282,125125,70.4,796207c/4127b68; against slice-10; clock_fix.tcl and port ECO (8 moves); port skew 40.2 ps at SS; clock slew 37.4 ps; IR VDD 1.13% VSS 1.29%; flat hold +4.8 ps and skew 86.1 ps (build/measure10); signoff items all pass in the quick run of clocks; whole run see runs/top-09-route.rst
 release-1.0-slice,2026-12-24,tournus_slice,6_final,27.5,0,3.8,0,0,27634,19645,54.4,149b72b (v1.0); make signoff from a clean checkout; slice-10 reproduced; detailed route 46 min 54 s; SIGNOFF PASS (--record and --release)
 release-1.0-top,2026-12-24,tournus,6_final,54.3,0,9.7,0,0,10282,125125,70.4,149b72b (v1.0); make signoff from a clean checkout; top-09 reproduced; SIGNOFF PASS (--record and --release); flat hold +4.8 ps and skew 86.1 ps; make measure PASS
-eco-1.1-slice,2026-12-24,tournus_slice,6_final (eco),27.9,0,3.6,0,n/a,27796,19645,54.5,bac4d0d; functional ECO on a rebuilt 1.0 slice; 245 cells added 83 removed 625 nets rerouted; SIGNOFF FAIL (routing drc lvs gatesim; signoff/pending)
-eco-1.1-top,2026-12-24,tournus,6_final (eco),53.4,0,9.6,0,n/a,n/a,125125,n/a,bac4d0d; functional ECO on a rebuilt 1.0 top against the slice's 1.1 views; 406 cells added 408 removed 1536 nets rerouted; SIGNOFF FAIL (routing drc levels gatesim; signoff/pending)
+eco-1.1-slice-a1,2026-12-24,tournus_slice,6_final (eco),27.9,0,3.6,0,n/a,27796,19645,54.5,bac4d0d; first routing attempt (held wires) of the functional ECO on a rebuilt 1.0 slice; 245 cells added 83 removed 625 nets rerouted; SIGNOFF FAIL (routing drc lvs gatesim; signoff/pending)
+eco-1.1-top-a1,2026-12-24,tournus,6_final (eco),53.4,0,9.6,0,n/a,n/a,125125,n/a,bac4d0d; first routing attempt (held wires) of the functional ECO on a rebuilt 1.0 top against the slice's 1.1 views; 406 cells added 408 removed 1536 nets rerouted; SIGNOFF FAIL (routing drc levels gatesim; signoff/pending)
+eco-1.1-slice,2026-12-25,tournus_slice,6_final (eco),27.4,0,4.1,0,0,27794,19645,54.5,c1d5421; functional ECO routed in place on a rebuilt 1.0 slice; 243 cells added 83 removed 4592 nets rerouted; SIGNOFF PASS (build/signoff/tournus_slice_eco)
+eco-1.1-top,2026-12-25,tournus,6_final (eco),53.9,0,8.8,0,0,10285,125125,70.3,c1d5421; functional ECO routed in place against the slice's 1.1 views; 411 cells added 408 removed 2325 nets rerouted; SIGNOFF FAIL (electrical: 7 pins up to 203.1 ps slew at SS; signoff/pending)

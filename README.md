@@ -27,7 +27,7 @@ channel between them.
 signoff` ran whole from a clean checkout of it (the release run,
 `runs/release-1.0.rst`): the slice and the top each gave SIGNOFF PASS in
 their whole sign-off runs, and again in `signoff run --release`; the
-project's own checks and the hand-off passed. `signoff/pending` is empty.
+project's own checks and the hand-off passed. `signoff/pending` was empty at that release.
 
 | | |
 |---|---|
@@ -41,7 +41,7 @@ project's own checks and the hand-off passed. `signoff/pending` is empty.
 
 ## Version 1.1, not signed off
 
-Release 1.0 stays the current release. Version 1.1 adds per-port fault
+Release 1.0 is the current release. Version 1.1 adds per-port fault
 telemetry (slice register 6, `FAULT_COUNT`, forwarded by the top's register
 block, and `ID` 0x5350_4302), made as a functional ECO on the final 1.0
 databases; `doc/interface.rst` gives the register and the 1.0 erratum on
@@ -49,19 +49,29 @@ registers 6 and 7. The RTL and testbench change is `eco/tournus-1.1.patch`,
 which `make eco-sources` applies to a copy in `build/eco/src`; the 1.0
 sources, constraints and flow are unchanged, so `make signoff-1.0` (or
 `make signoff` on tag `v1.0`) still builds 1.0. `make signoff` builds 1.0
-and then the ECO of both levels (`flow/eco/functional.mk`), and signs off
-`signoff/tournus_slice_eco.toml` and `signoff/tournus_eco.toml`.
+and then the ECO of both levels (`flow/eco/functional.mk`), signs off
+`signoff/tournus_slice_eco.toml` and `signoff/tournus_eco.toml`, runs the
+own checks on the 1.1 layouts and builds the 1.1 hand-off.
 
-The first ECO of both levels ran stage by stage on a rebuilt 1.0 on
-2026-12-24 (`runs/eco-1.1-slice.rst`, `runs/eco-1.1-top.rst`), not yet as
-one `make signoff` from a clean checkout. Lock, frozen, equiv, rtl, slack,
-clocks, electrical, ir, power, the bench, coverage and mutants passed at
-both levels; setup and hold stayed within 1 ps of 1.0 (slice +27.9 ps SS
-and +3.6 ps FF, 245 cells added, 83 removed, 625 nets rerouted). Routing,
-DRC and LVS failed, because the ECO's router did not hold its new wires
-to the corner-spacing and end-of-line rules against the wires that it
-kept, and gate-level runs read `FAULT_COUNT` one below the bench's bound.
-Each miss stands in `signoff/pending`.
+The ECO of c1d5421 ran on a rebuilt 1.0 in a working checkout on
+2026-12-24/25 (`runs/eco-1.1-slice.rst`, `runs/eco-1.1-top.rst`). The slice
+gave **SIGNOFF PASS** in its whole sign-off run: setup +27.4 ps at SS and
+hold +4.1 ps at FF (1.0: +27.5 and +3.8), 243 cells added, 83 removed,
+4,592 nets rerouted. The top gave SIGNOFF FAIL on one check, `electrical`:
+seven pins 1.8 to 3.1 ps over the 200 ps slew limit at SS, because the
+ECO's repair ran without the flow's slew margin; its setup (+53.9 ps) and
+hold (+8.8 ps at FF) met the ECO's goals, and routing, drc, lvs, frozen,
+equiv, levels and gatesim passed. f637085 gives the repair the margin; it
+has not yet been run through sign-off, and the release run (one `make
+signoff` from a clean checkout) has not run to its end: one started from
+c1d5421 was stopped once the top's slew miss was known. `make
+eco-scan-check` and `make eco-xprop` passed on the c1d5421 layouts. The
+miss stands in `signoff/pending`.
+
+The ECO is routed in place (design review E5): the first method, which held
+every untouched wire as special wiring, left corner-spacing and end-of-line
+markers, and the router now rewrites wires of nets near its work, which
+`nets_rerouted` counts.
 
 ## Targets and results
 
@@ -145,7 +155,19 @@ Open, and weaknesses known:
   `tb/README.rst` (the sixth listed there, bit 0 of the tracker demand, was
   proved equivalent in the release run).
 
-`signoff/pending` is empty.
+- Version 1.1 (above): the top's slew miss in the ECO run of c1d5421, the
+  fix f637085 not yet run through sign-off, and no release run of 1.1.
+  The in-place ECO route rewrites wires of nets near the change (4,592 nets
+  rerouted at the slice for 387 changed), and the nets on scan flops' SE
+  and SI pins are routed afresh in each ECO session, which makes each
+  session's detailed route take 45 to 55 minutes at the slice.
+- The top's IR drop read 1.292% in the 1.1 run against 1.130% in 1.0; the
+  cause was not examined.
+- A mutant probe of the patched top with a seed other than the sign-off's
+  scored 83.3%, with the survivors in 1.0 logic; the sign-off draw passes.
+
+`signoff/pending` holds the 1.1 top's slew miss; the 1.0 levels have no
+pending row.
 
 ## Hand-off views
 
