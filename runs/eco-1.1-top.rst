@@ -121,3 +121,19 @@ more nets at each level. ``levels``, ``gatesim``, ``routing``, ``drc``,
 ``lvs``, ``frozen``, ``equiv``, ``rtl`` and ``mutants`` passed; ``mutants``
 left one survivor (``g_spine[0].u_spine_port.message_epoch[3]``
 inverted), the equivalent epoch bit that ``tb/README.rst`` argues for 1.0.
+
+Repair with the margin (f637085), partial
+-----------------------------------------
+
+On 2026-12-25 the top's repair stage of f637085 ran again from the same
+7_1_edit.odb (by hand, with the commands that ``make eco-top-final`` gives
+for that stage and the final report), against the slice views of c1d5421.
+It added 25 cells for slew and routed them in place (1,464 s, no marker
+left). ``signoff run signoff/tournus_eco.toml --only
+electrical,slack,frozen,goals,routing,lvs`` (``build/signoff/tournus_eco_fix``):
+electrical passed all 28 items (the pending row then failed as stale),
+slack 54 of 54 (setup +53.5 ps at SS, hold +8.8 ps at FF), frozen, routing
+and lvs passed; 427 cells added, 408 removed, 2,343 nets rerouted. goals
+could not be judged in a partial run (the bench figures were not
+measured). This is not a sign-off of 1.1: the slice with f637085, the
+whole runs of both levels and the release run are still to come.

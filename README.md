@@ -61,8 +61,10 @@ hold +4.1 ps at FF (1.0: +27.5 and +3.8), 243 cells added, 83 removed,
 seven pins 1.8 to 3.1 ps over the 200 ps slew limit at SS, because the
 ECO's repair ran without the flow's slew margin; its setup (+53.9 ps) and
 hold (+8.8 ps at FF) met the ECO's goals, and routing, drc, lvs, frozen,
-equiv, levels and gatesim passed. f637085 gives the repair the margin; it
-has not yet been run through sign-off, and the release run (one `make
+equiv, levels and gatesim passed. f637085 gives the repair the margin; a
+partial sign-off run of the top's repair redone with it passed electrical,
+slack, frozen, routing and lvs (`runs/eco-1.1-top.rst`), but no whole run of
+f637085 has been made at either level, and the release run (one `make
 signoff` from a clean checkout) has not run to its end: one started from
 c1d5421 was stopped once the top's slew miss was known. `make
 eco-scan-check` and `make eco-xprop` passed on the c1d5421 layouts. The
@@ -156,7 +158,7 @@ Open, and weaknesses known:
   proved equivalent in the release run).
 
 - Version 1.1 (above): the top's slew miss in the ECO run of c1d5421, the
-  fix f637085 not yet run through sign-off, and no release run of 1.1.
+  fix f637085 run only partially at the top, and no release run of 1.1.
   The in-place ECO route rewrites wires of nets near the change (4,592 nets
   rerouted at the slice for 387 changed), and the nets on scan flops' SE
   and SI pins are routed afresh in each ECO session, which makes each
