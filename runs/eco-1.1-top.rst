@@ -89,9 +89,11 @@ Worst slack at each mode and corner (``slack`` of sign-off; 1.0 from
    * - router markers at the end
      - 0
      - 0 (edit and repair)
-   * - IR drop
-     - 1.130%
-     - 1.292% (the cause of the rise was not examined)
+   * - IR drop, worst rail (VSS)
+     - 1.290% (VDD 1.130%)
+     - 1.292% (VDD 1.13%, ``ir/VDD.log`` of this run); an earlier
+       version of this table set 1.292% against 1.0's VDD figure and
+       read a rise that is not there
    * - power, with the four slices at 31.8 mW each
      - 150.7 mW
      - 150.8 mW

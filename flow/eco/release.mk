@@ -70,3 +70,9 @@ ECO_HANDOFF_SETTINGS = HANDOFF=$(ECO_HANDOFF) HANDOFF_VERSION=$(ECO_VERSION) \
 
 eco-handoff:
 	$(MAKE) --no-print-directory handoff $(ECO_HANDOFF_SETTINGS)
+
+# pin maps, timing excerpts and IR maps of the 1.1 hand-off, for runs/
+ECO_RECORDS ?= runs/release-1.1
+.PHONY: eco-handoff-records
+eco-handoff-records:
+	$(MAKE) --no-print-directory handoff-records RECORDS=$(ECO_RECORDS) $(ECO_HANDOFF_SETTINGS)

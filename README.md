@@ -163,8 +163,6 @@ Open, and weaknesses known:
   rerouted at the slice for 387 changed), and the nets on scan flops' SE
   and SI pins are routed afresh in each ECO session, which makes each
   session's detailed route take 45 to 55 minutes at the slice.
-- The top's IR drop read 1.292% in the 1.1 run against 1.130% in 1.0; the
-  cause was not examined.
 - A mutant probe of the patched top with a seed other than the sign-off's
   scored 83.3%, with the survivors in 1.0 logic; the sign-off draw passes.
 
