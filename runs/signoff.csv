@@ -57,15 +57,15 @@ tournus_slice_eco,bench_hit_latency_cycles,6
 tournus_slice_eco,bench_inv_ack_cycles,4
 tournus_slice_eco,bench_power_from_ns,7463
 tournus_slice_eco,bench_power_to_ns,23110
-tournus_slice_eco,cell_area_um2,4667.7
+tournus_slice_eco,cell_area_um2,4668.75
 tournus_slice_eco,core_area_um2,19004.4
 tournus_slice_eco,die_area_um2,19644.9
 tournus_slice_eco,excepted_endpoints,0
 tournus_slice_eco,exceptions,2
-tournus_slice_eco,hold_slack_ns,0.004121
+tournus_slice_eco,hold_slack_ns,0.003999
 tournus_slice_eco,period_ns,1
-tournus_slice_eco,power_mw,31.7995
-tournus_slice_eco,setup_slack_ns,0.02739
+tournus_slice_eco,power_mw,31.7996
+tournus_slice_eco,setup_slack_ns,0.026878
 tournus_slice_eco,synth_cells,21175
 tournus_slice_eco,timed_endpoints,37392
-tournus_slice_eco,wire_length_um,263789
+tournus_slice_eco,wire_length_um,263693
