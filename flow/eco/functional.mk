@@ -15,8 +15,11 @@ ECO_WORK = build/eco
 ECO_CELL_MODELS = $(ASAP7_LIBERTY_MODELS) tests/scan/asap7_models.v
 ECO_SCRIPTS = flow/eco/functional_eco.tcl flow/eco/repair_eco.tcl flow/eco/eco_common.tcl flow/eco/cones.py
 
-# patched sources, as the 1.1 design descriptions list them
+# patched sources, as the 1.1 design descriptions list them: $(call
+# eco_files,JSON,LEVEL) gives the level's files and the common ones,
+# $(call eco_level_files,JSON,LEVEL) the level's alone
 eco_files = $(shell python3 -c 'import json, sys; print(" ".join("$(CURDIR)/" + name for name in json.load(open(sys.argv[1]))["files"] if "/$(2)/" in name or "/common/" in name))' $(1))
+eco_level_files = $(shell python3 -c 'import json, sys; print(" ".join("$(CURDIR)/" + name for name in json.load(open(sys.argv[1]))["files"] if "/$(2)/" in name))' $(1))
 
 # slice
 ECO_SLICE_SYNTH = $(ECO_WORK)/synth_slice
@@ -121,13 +124,19 @@ ECO_TOP_SETTINGS = SLICE_VIEWS=$(abspath $(ECO_SLICE_VIEWS)) SLICE_GDS=$(abspath
 
 eco-top: eco-top-final
 
-# the top is synthesized against the 1.0 slice views, as in 1.0
+# The top is synthesized against the 1.0 slice views, as in 1.0. Its
+# configuration adds the common files of rtl/common to TOP_RTL, so TOP_RTL
+# takes the patched top files alone (with the common ones as well, slang
+# stops on their modules defined twice); the patch must then leave
+# rtl/common unchanged, which the recipe checks first.
 eco-top-synth: eco-sources
 	$(MAKE) --no-print-directory $(ECO_TOP_NETLIST)
 
 $(ECO_TOP_NETLIST): $(ECO_STAMP) $(TOP_CONFIG)
+	diff -r rtl/common $(ECO_SRC)/rtl/common > /dev/null \
+		|| { echo "eco-top-synth: the patch changes rtl/common, which the top's configuration reads from the 1.0 tree"; exit 1; }
 	$(call orfs,$(TOP_CONFIG),$(ECO_TOP_SYNTH),synth \
-		TOP_RTL="$(call eco_files,eco/designs/tournus.json,top)")
+		TOP_RTL="$(call eco_level_files,eco/designs/tournus.json,top)")
 
 eco-top-patch: eco-top-synth
 	$(MAKE) --no-print-directory $(ECO_TOP_PATCH)
