@@ -44,17 +44,29 @@ early: slice-place top-netlist
 
 # Version 1.1: every level of 1.0 from the sources to GDS, the ECO on both,
 # the whole sign-off run of each 1.1 level with its record, the project's own
-# checks on the 1.1 layouts and the 1.1 hand-off. The slice's sign-off runs
-# beside the top's ECO, which reads only the slice's views and GDS; the top's
-# sign-off starts after both, since its levels check reads the slice's run.
+# checks on the 1.1 layouts and the 1.1 hand-off. Steps that read nothing of
+# each other run side by side, each ORFS run with its pinned thread count:
+# the 1.0 top beside the slice's ECO, which reads only the 1.0 slice; the
+# slice's sign-off beside the top's ECO, which reads only the slice's 1.1
+# views and GDS; the top's sign-off, which starts after both since its
+# levels check reads the slice's run, beside the own checks that read only
+# the layouts (scan, X-propagation, power-virus activity). The flat timing
+# and IR estimate (eco-measure) read the top's run, and the hand-off reads
+# everything, so they come last.
 SIGNOFF_SLICE_CORES ?= 6
-SIGNOFF_TOP_CORES ?= 14
+SIGNOFF_TOP_CORES ?= 10
 signoff:
 	$(MAKE) --no-print-directory slice-final
 	$(MAKE) --no-print-directory slice-views
-	$(MAKE) --no-print-directory top-views
-	$(MAKE) --no-print-directory eco-slice
-	mkdir -p $(dir $(ECO_SLICE_RUN))
+	mkdir -p build/signoff
+	$(MAKE) --no-print-directory top-views > build/signoff/top-1.0.log 2>&1 & \
+	job=$$!; \
+	$(MAKE) --no-print-directory eco-slice; \
+	slice_eco=$$?; \
+	wait $$job; \
+	top_views=$$?; \
+	tail -20 build/signoff/top-1.0.log; \
+	test $$slice_eco -eq 0 -a $$top_views -eq 0
 	signoff run $(SIGNOFF_SLICE_ECO) --record --out $(ECO_SLICE_RUN) -j $(SIGNOFF_SLICE_CORES) \
 		> $(ECO_SLICE_RUN).log 2>&1 & \
 	job=$$!; \
@@ -64,14 +76,29 @@ signoff:
 	slice=$$?; \
 	tail -40 $(ECO_SLICE_RUN).log; \
 	test $$views -eq 0 || exit 1; \
-	signoff run $(SIGNOFF_TOP_ECO) --record --out $(ECO_TOP_RUN) -j $(SIGNOFF_TOP_CORES); \
-	top=$$?; \
-	$(MAKE) --no-print-directory -k eco-checks; \
+	$(MAKE) --no-print-directory eco-signoff-top; \
+	rest=$$?; \
+	echo "make signoff: slice $$slice, the rest $$rest (0 is a pass)"; \
+	test $$slice -eq 0 -a $$rest -eq 0
+
+# the 1.1 top's whole sign-off run, the own checks on the 1.1 layouts and the
+# 1.1 hand-off, once both levels' ECO and the slice's run are done
+.PHONY: eco-signoff-top
+eco-signoff-top:
+	mkdir -p $(dir $(ECO_TOP_RUN))
+	signoff run $(SIGNOFF_TOP_ECO) --record --out $(ECO_TOP_RUN) -j $(SIGNOFF_TOP_CORES) \
+		> $(ECO_TOP_RUN).log 2>&1 & \
+	job=$$!; \
+	$(MAKE) --no-print-directory -k eco-scan-check eco-xprop eco-measure-activity; \
 	own=$$?; \
+	wait $$job; \
+	top=$$?; \
+	tail -40 $(ECO_TOP_RUN).log; \
+	$(MAKE) --no-print-directory eco-measure || own=1; \
 	$(MAKE) --no-print-directory eco-handoff; \
 	handoff=$$?; \
-	echo "make signoff: slice $$slice, top $$top, own checks $$own, hand-off $$handoff (0 is a pass)"; \
-	test $$slice -eq 0 -a $$top -eq 0 -a $$own -eq 0 -a $$handoff -eq 0
+	echo "make eco-signoff-top: top $$top, own checks $$own, hand-off $$handoff (0 is a pass)"; \
+	test $$top -eq 0 -a $$own -eq 0 -a $$handoff -eq 0
 
 # version 1.0 alone, as its release run built and signed it off
 signoff-1.0:
