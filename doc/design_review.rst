@@ -9,8 +9,10 @@ Rows F1 to F11 come from the first full pass through layout and sign-off
 (runs slice-06 and top-03), F12 from flat timing of slice-08 and top-04,
 and F13 and F14 from the top's port skew (top-05 to top-08) and flat timing of
 top-05; they are listed under Closure below. Rows E1 to E3 come from the
-review of the version 1.1 change, and E4 and E5 from its first ECO runs
-(``runs/eco-1.1-slice.rst``); they are listed under Version 1.1.
+review of the version 1.1 change, E4 and E5 from its first ECO runs
+(``runs/eco-1.1-slice.rst``), E6 from the top's ECO run of c1d5421
+(``runs/eco-1.1-top.rst``) and E7 from the first release run of 1.1
+(``runs/release-1.1.rst``); they are listed under Version 1.1.
 Testbench runs are named by their ``+test=`` argument.
 
 .. list-table::
@@ -405,3 +407,24 @@ Version 1.1
        and SI pins are routed afresh, since with their 1.0 wires the router
        stopped on such pins (DRT-1231).
      - ECO sign-off of both levels (routing, drc, lvs, frozen, goals)
+   * - E6
+     - The ECO's repair ran ``repair_design`` without the flow's slew and
+       capacitance margins, so nets that met 200 ps on the repair's
+       estimate ended over it once routed: seven pins of the top 1.8 to
+       3.1 ps over at SS in the whole sign-off run of c1d5421.
+     - medium
+     - The repair calls the flow's ``repair_design_helper`` with
+       ``SLEW_MARGIN`` 20, as the 1.0 flow does (f637085).
+     - ``electrical`` of the 1.1 slice in the release run; of the top in
+       working runs only (``runs/eco-1.1-top.rst``)
+   * - E7
+     - The patched top was synthesized with the common RTL files of the
+       patched copy and of the 1.0 tree, so slang stopped on every common
+       module defined twice. The working checkout's netlist came from
+       before the ECO flow was committed, so only the first release run of
+       1.1 met it.
+     - high (flow)
+     - ``TOP_RTL`` takes the patched top files alone, and the recipe first
+       checks that the patch leaves ``rtl/common`` unchanged (8d923fe).
+     - the top's ECO synthesis on the release run's build
+       (``runs/release-1.1.rst``)

@@ -17,7 +17,7 @@ the SRAM models are estimates (see SRAM models and estimates).
 Both levels are signed off: each gave SIGNOFF PASS in its whole sign-off run
 of the release run and again in ``signoff run --release``, and the
 project's own checks passed on the same layouts. ``signoff/pending`` was
-empty at that release and holds only a row of version 1.1 now.
+empty at that release and is empty now.
 
 Version 1.1
 -----------
@@ -36,11 +36,44 @@ interface, sections on the slice registers and the 1.0 erratum):
   slice's chain and chains 0 to 3 of the top have 5,849 flops (1.0: 5,833);
   chain 4 keeps its 1,485 flops and its lockup latch.
 
-Version 1.1 is not signed off. In the working ECO runs of c1d5421
-(``runs/eco-1.1-slice.rst``, ``runs/eco-1.1-top.rst``) the slice gave
-SIGNOFF PASS (setup +27.4 ps at SS, hold +4.1 ps at FF, IR drop 0.340%,
-31.8 mW) and the top failed only on slew, seven pins up to 203.1 ps at SS
-(setup +53.9 ps, hold +8.8 ps at FF). The figures below are those of 1.0.
+Version 1.1 is not signed off, and 1.0 is the current release. In the
+first release run of 1.1 (``runs/release-1.1.rst``, ``make signoff`` from a
+clean checkout of d33f672) the 1.1 slice gave SIGNOFF PASS in its whole
+sign-off run and in ``signoff run --release``; the run stopped at the top's
+ECO synthesis (design review E7). The 1.1 slice of that run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - 1.0
+     - 1.1
+   * - setup, worst (SS)
+     - +27.5 ps
+     - +26.9 ps
+   * - hold, worst (FF)
+     - +3.8 ps
+     - +4.0 ps
+   * - placed cells, registers
+     - 27,634, 5,833
+     - 27,805, 5,849
+   * - utilization
+     - 54.38%
+     - 54.48%
+   * - IR drop at the power virus, VDD / VSS
+     - 0.340% / 0.295%
+     - 0.340% / 0.295%
+   * - power on the workload
+     - 31.77 mW
+     - 31.80 mW
+   * - port skew (FF), clock slew (TT)
+     - 24.2 ps, 42.9 ps
+     - 24.2 ps, 43.3 ps
+
+In working runs of the same flow the 1.1 top gave SIGNOFF PASS with setup
++53.5 ps at SS and hold +8.8 ps at FF (1.0: +54.3 and +9.7). The figures
+below are those of 1.0.
 
 Views
 -----

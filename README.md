@@ -23,7 +23,9 @@ channel between them.
 
 ## Release 1.0
 
-**Both levels are signed off.** Version 1.0 is commit 149b72b. `make
+**Release 1.0 is the current release; version 1.1 is not signed off**
+(its first release run stopped at the top's ECO, below). **Both levels of
+1.0 are signed off.** Version 1.0 is commit 149b72b. `make
 signoff` ran whole from a clean checkout of it (the release run,
 `runs/release-1.0.rst`): the slice and the top each gave SIGNOFF PASS in
 their whole sign-off runs, and again in `signoff run --release`; the
@@ -53,22 +55,21 @@ and then the ECO of both levels (`flow/eco/functional.mk`), signs off
 `signoff/tournus_slice_eco.toml` and `signoff/tournus_eco.toml`, runs the
 own checks on the 1.1 layouts and builds the 1.1 hand-off.
 
-The ECO of c1d5421 ran on a rebuilt 1.0 in a working checkout on
-2026-12-24/25 (`runs/eco-1.1-slice.rst`, `runs/eco-1.1-top.rst`). The slice
-gave **SIGNOFF PASS** in its whole sign-off run: setup +27.4 ps at SS and
-hold +4.1 ps at FF (1.0: +27.5 and +3.8), 243 cells added, 83 removed,
-4,592 nets rerouted. The top gave SIGNOFF FAIL on one check, `electrical`:
-seven pins 1.8 to 3.1 ps over the 200 ps slew limit at SS, because the
-ECO's repair ran without the flow's slew margin; its setup (+53.9 ps) and
-hold (+8.8 ps at FF) met the ECO's goals, and routing, drc, lvs, frozen,
-equiv, levels and gatesim passed. f637085 gives the repair the margin; a
-partial sign-off run of the top's repair redone with it passed electrical,
-slack, frozen, routing and lvs (`runs/eco-1.1-top.rst`), but no whole run of
-f637085 has been made at either level, and the release run (one `make
-signoff` from a clean checkout) has not run to its end: one started from
-c1d5421 was stopped once the top's slew miss was known. `make
-eco-scan-check` and `make eco-xprop` passed on the c1d5421 layouts. The
-miss stands in `signoff/pending`.
+The first release run of 1.1, `make signoff` from a clean checkout of
+d33f672 on 2026-12-25 (`runs/release-1.1.rst`), built 1.0 and the slice's
+ECO, and the 1.1 slice gave **SIGNOFF PASS** in its whole sign-off run
+(setup +26.9 ps at SS, hold +4.0 ps at FF; 1.0: +27.5 and +3.8; 254 cells
+added, 83 removed, 4,608 nets rerouted) and again in `signoff run
+--release`. The run then stopped in the top's ECO, at the synthesis of the
+patched top, which no run of the committed flow had reached: the common
+RTL files were read twice (fixed in 8d923fe). So the top of 1.1 has no
+sign-off run from a release run. Working runs of the same flow on a rebuilt
+1.0 gave both levels SIGNOFF PASS: the slice (f637085, sign-off run
+`build/signoff/slice_fix`) with the figures above, and the top against
+those slice views (setup +53.5 ps, hold +8.8 ps at FF; 1.0: +54.3 and
++9.7; 427 cells added, 408 removed, 2,343 nets rerouted; 31 checks
+passed). Those runs are not release runs: their top netlist came from a
+synthesis before the ECO flow was committed.
 
 The ECO is routed in place (design review E5): the first method, which held
 every untouched wire as special wiring, left corner-spacing and end-of-line
@@ -157,17 +158,29 @@ Open, and weaknesses known:
   `tb/README.rst` (the sixth listed there, bit 0 of the tracker demand, was
   proved equivalent in the release run).
 
-- Version 1.1 (above): the top's slew miss in the ECO run of c1d5421, the
-  fix f637085 run only partially at the top, and no release run of 1.1.
-  The in-place ECO route rewrites wires of nets near the change (4,592 nets
-  rerouted at the slice for 387 changed), and the nets on scan flops' SE
-  and SI pins are routed afresh in each ECO session, which makes each
-  session's detailed route take 45 to 55 minutes at the slice.
+- Version 1.1 (above): no release run has reached its end. The first,
+  of d33f672, stopped at the top's ECO synthesis (fixed in 8d923fe); its
+  slice passed. On this machine that run spent 87 and 48 minutes on the 1.0
+  levels and 128 minutes on the slice's ECO, and the whole `make signoff`
+  with the `--release` runs would take about 6 h 20 min run step after
+  step; 49bb15d runs independent steps side by side.
+- The in-place ECO route rewrites wires of nets near the change (4,608 nets
+  rerouted at the slice for 413 changed in the release run), and in the
+  flow of d33f672 the nets on every scan flop's SE and SI pins (about 6,100
+  at the slice) are routed afresh in each ECO session, which made each
+  session's detailed route take 58 to 59 minutes at the slice.
 - A mutant probe of the patched top with a seed other than the sign-off's
-  scored 83.3%, with the survivors in 1.0 logic; the sign-off draw passes.
+  (working checkout, not a sign-off run) scored 83.3% (25 of 30), with five
+  survivors in 1.0 logic: `u_spine_input.inv_sid[6]` stuck at 0 (slice 3),
+  bit 10 of a context store's BIST address inverted, a constant bit in
+  `u_bist_control.done`, `u_collector.clear` stuck at 0 in its latency
+  maximum, and bit 2 of `u_admission.tracker_demand` inverted (slice 0; the
+  1.0 release run proved it equivalent). The others have no test of their
+  own yet; the sign-off draws pass.
 
-`signoff/pending` holds the 1.1 top's slew miss; the 1.0 levels have no
-pending row.
+`signoff/pending` is empty: the 1.1 slice passed every check in the release
+run, and the 1.1 top has no sign-off run of a release run to hold a miss;
+the 1.0 levels have no pending row.
 
 ## Hand-off views
 
