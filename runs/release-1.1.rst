@@ -93,10 +93,17 @@ After this attempt
 ------------------
 
 The top's ECO, its sign-off run, the own checks and the hand-off of 1.1
-were not run by this ``make signoff``. The run of the top's ECO with
-8d923fe on the same build, started by hand at 07:29, is recorded below
-once it has run; it is a check of the flow's remaining steps, not the
-release run.
+were not run by this ``make signoff``. As a check of the flow's remaining
+steps on the same build, not a release run, the release checkout was moved
+to 8d923fe and ``make eco-top eco-top-views`` ran by hand from 07:29: the
+patched top synthesized (07:29), the edit added 402 cells and removed 408
+(806 nets routed, detailed route 1,068 s, done 07:48), the repair added 25
+cells (45 nets, route 1,113 s, done 08:08), and the slow report read setup
++53.5 ps and hold +25.8 ps at SS, the fast one hold +8.8 ps, the figures of
+the working run; the views were written at 08:15 (``ECO_TOP_RC=0``). ``make
+eco-signoff-top`` of 6441d70 was started on that build at 08:32 and had not
+ended when this record was written, so the 1.1 top has no sign-off run
+from this build.
 
 A release run of 1.1 needs one ``make signoff`` from a clean checkout to
 its end. On this machine this attempt spent 87 + 48 min on 1.0 and 128 min

@@ -270,7 +270,8 @@ the ASAP7 platform, OpenSTA (`sta`), Icarus Verilog, KLayout, and rumur
 | `make top-final`, `make top-views` | the top to GDS with the slice's GDS merged in, then its views |
 | `make top-eco`, `make slice-eco` | the ECO stage of `flow/eco.mk` (one corner a session) on a final database, into `6_eco.odb`; the top's route runs the bus hold stage after global routing and this ECO stage after detailed routing itself |
 | `make handoff` | the hand-off views of both levels in `build/handoff` (above) |
-| `make signoff` | version 1.1: every level of 1.0 from the sources to GDS, the ECO on both (`make eco-slice`, `make eco-top`, `make eco-top-views`), the whole `signoff` run of each 1.1 level with `--record` (`signoff/tournus_slice_eco.toml`, `signoff/tournus_eco.toml`), `make eco-checks` and `make eco-handoff` |
+| `make signoff` | version 1.1: every level of 1.0 from the sources to GDS, the ECO on both (`make eco-slice` beside the 1.0 top, then `make eco-top`, `make eco-top-views` beside the 1.1 slice's sign-off run), then `make eco-signoff-top` |
+| `make eco-signoff-top` | the whole `signoff` run of the 1.1 top with `--record` (`signoff/tournus_eco.toml`) beside `make eco-scan-check eco-xprop eco-measure-activity`, then `make eco-measure` and `make eco-handoff` |
 | `make signoff-1.0` | version 1.0 alone, as its release run built and signed it off, with `make handoff` into `build/handoff` |
 | `make scan-check`, `make xprop`, `make measure` | the project's own checks on the final layouts of 1.0 |
 | `make eco-scan-check`, `make eco-xprop`, `make eco-measure`, `make eco-measure-activity` | the same checks on the 1.1 layouts, the 1.1 sign-off runs and the patched sources, into `build/scan-1.1`, `build/xprop-1.1` and `build/measure-1.1`; `make eco-checks` runs all four |
