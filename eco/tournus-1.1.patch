@@ -113,10 +113,19 @@ index 9b894d2..1da7310 100644
    assign read_local = read_start && !read_slice_window;
  
 diff --git a/tb/README.rst b/tb/README.rst
-index fcf5fd8..d358c59 100644
+index fcf5fd8..72d2eda 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -114,6 +114,9 @@ register-bus responses          only for a whole write or a read, held until tak
+@@ -108,12 +108,18 @@ register-bus responses          only for a whole write or a read, held until tak
+                                 mapped, read data of every register against the model
+ ``SLICE_STATUS``                tracker entries in quiet phases, pipeline idle with no traffic and busy
+                                 with requests in it throughout the read, no row access pending
++``STATUS``                      reserved bits zero, queue level within the commands not seen ended,
++                                BIST done and passed after BIST, and both 0 while BIST is requested
++                                or runs (1.1)
+ ``SEQ_RESULT``                  count against commands queued, operation, status and ECC result of the
+                                 last ended command
+ ``INV_LATENCY``                 last within 2 and the cycles between ``CMD_OP`` and the end seen at the
                                  ports, at most 7 with no granted write of the old epoch in flight,
                                  largest never below the last or a value seen before, never above any loop
  ``ECC_COUNT``, ``CPL_UNKNOWN``  exact counts in quiet phases, saturation of ``CPL_UNKNOWN`` per slice
@@ -126,7 +135,7 @@ index fcf5fd8..d358c59 100644
  commands                        none ends while a granted write of its old context is not completed
  slice register access           a write issued after a BIST request is answered only after BIST has
                                  ended (at least 20,000 cycles, ``STATUS`` done at the response)
-@@ -127,7 +130,11 @@ the slice's cache: a verdict of the stream came from a request accepted after
+@@ -127,7 +133,11 @@ the slice's cache: a verdict of the stream came from a request accepted after
  the last invalidation of it ended, and either at most 43 fills (48 entries less
  the miss buffer and one) can have happened since the cache was last emptied, or
  at most 38 since that verdict, because round robin replaces an entry only after
@@ -139,7 +148,19 @@ index fcf5fd8..d358c59 100644
  and every invalidation of a stream as four. The latency rule is applied to the
  hits.
  
-@@ -197,6 +204,13 @@ run                     what it does
+@@ -160,7 +170,10 @@ run                     what it does
+                         one stream through every epoch and the wrap, each held by a granted
+                         write of the old epoch on one slice (96 moves a slice in turn, so that
+                         every cache entry of every slice holds the stream at two epochs 48
+-                        apart)
++                        apart), then three moves of each of six streams whose IDs set and
++                        clear every bit (0xFFFF, 0xAA55, 0x55AA, 0xFF00, 0xAAAA, 0x5555),
++                        each cached on every slice before the move and requested on every
++                        slice after it (1.1)
+ ``moves``               MOVE, two moves of one stream, SET create, change and revoke,           R8, R17
+                         WRITE_DIR, READ_DIR, READ_CONTEXT, directory remaps, invalid entry and
+                         out-of-range device and index, single- and double-bit ``ERR_INJECT``
+@@ -197,6 +210,13 @@ run                     what it does
  ``random +seed=1``,     mixed traffic with withdrawn requests, random commands, directory       R4
  ``random +seed=2``      changes, row writes and read-backs, completions and register reads,
                          then six random cases of the miss service order
@@ -153,8 +174,59 @@ index fcf5fd8..d358c59 100644
  ======================  ======================================================================  ==================
  
  Figures
+@@ -344,3 +364,50 @@ sent while the banks run BIST (control)   waits for a miss while the engines run
+ command registers loaded at every cycle   keeps the row command on the spine data lines until then
+ (control)
+ ========================================  =================================================================
++
++A draw of the patched top with a seed other than the sign-off's
++(``signoff run signoff/tournus_eco.toml --only lock,design,bench,mutants
++--seed 2``, a probe, not part of sign-off) left five survivors, all in logic
++of 1.0; the bench of 1.0 is unchanged and has no test for them.
++The first is caught by the wide-stream moves added to ``invalidate`` (seen
++failing on it: a stale verdict of stream 0xFFFF on port 3). The last is
++equivalent, and its proof did not finish within the sign-off's time. The
++other three change nothing that the specification fixes at the ports. The
++reasons below are read from the RTL; they are argued, not proved.
++
++=============================================  ============================================================
++mutant (seed 2)                                reason it survives
++=============================================  ============================================================
++``u_slice3.u_spine_input``, bit 6 of           caught in 1.1 by the moves of six wide streams in
++``inv_sid`` stuck at 0                         ``invalidate``: no earlier move was of a stream with bit 6
++                                               set that slice 3 held in its cache
++``u_context_table.g_store[0]``, bit 10 of the  BIST then visits the halves of context store 0 in the other
++BIST address inverted (only while BIST runs)   order. With memories that hold what was written, every
++                                               element of March C- still reads what the element before
++                                               wrote everywhere, so the pass bits and the zeroed store are
++                                               the same. Only a BIST cut short by ``rst_n`` leaves the
++                                               order in the store, and the specification leaves those
++                                               contents unknown and does not fix which word holds which
++                                               context
++``u_bist_control``, bit 1 of a constant in a   ``done`` may then be set in ``STATE_WAIT_IDLE`` by
++compare with ``state`` in the logic of         ``invalidate_done``. The sequencer raises that only in the
++``done``                                       one cycle of ``STATE_FINISH`` that ends the invalidate-all
++                                               it runs for ``STATE_INVALIDATE`` of the BIST control, which
++                                               leaves that state at the same edge, so in
++                                               ``STATE_WAIT_IDLE`` it is always 0
++``u_collector``, ``clear`` stuck at 0 in the   a clear in the very cycle in which a broadcast completes
++update of ``latency_max``                      then keeps that broadcast in bits 15:8 of ``INV_LATENCY``
++                                               only if it exceeds the largest before the clear, and else
++                                               leaves 0, which the rule gives for a clear one cycle
++                                               later. The specification fixes neither cycle at the
++                                               ports, so every read is one that the rule allows; only a
++                                               bench that took both cycles as fixed could catch it
++``u_slice0.u_admission``, bit 2 of the         equivalent: the sum is read only by its compare with 63,
++tracker demand inverted                        which holds exactly when bits 7:6 are 0, so no value of
++                                               bits 5:0 changes ready (the sign-off proved bit 0 of the
++                                               same sum equivalent in the slice's draw)
++=============================================  ============================================================
++
++The ``STATUS`` check of BIST done and passed while BIST runs (1.1) was seen
++failing on a copy of the RTL whose BIST control keeps ``done`` at a request
++(``STATUS BIST done 1 passed 0 while BIST runs`` in ``bist``).
 diff --git a/tb/tournus_tb.sv b/tb/tournus_tb.sv
-index 9da48c9..86f2b9c 100644
+index 9da48c9..796626c 100644
 --- a/tb/tournus_tb.sv
 +++ b/tb/tournus_tb.sv
 @@ -239,6 +239,10 @@ module tournus_tb;
@@ -244,7 +316,17 @@ index 9da48c9..86f2b9c 100644
        endcase
      endtask
  
-@@ -1463,7 +1488,52 @@ module tournus_tb;
+@@ -1340,6 +1365,9 @@ module tournus_tb;
+                        waiting, data[0], model.command_order.size() - seq_count_seen));
+       if (bist_ran && !data[8] && (!data[9] || !data[10]))
+         fail($sformatf("STATUS BIST done %b passed %b after BIST", data[9], data[10]));
++      // a BIST request clears done and passed, which stay clear while it is requested or runs
++      if (data[8] && (data[9] || data[10]))
++        fail($sformatf("STATUS BIST done %b passed %b while BIST runs", data[9], data[10]));
+     endtask
+ 
+     task automatic check_seq_result(logic [31:0] data, longint seen_edge);
+@@ -1463,7 +1491,52 @@ module tournus_tb;
        end
      endtask
  
@@ -298,7 +380,7 @@ index 9da48c9..86f2b9c 100644
        int slice;
        int w;
        slice = int'(address[9:8]);
-@@ -1473,6 +1543,8 @@ module tournus_tb;
+@@ -1473,6 +1546,8 @@ module tournus_tb;
            fail($sformatf("slice %0d STAGE%0d reads %h, expected %h", slice, w, data, model.staging[slice][32 * w +: 32]));
        end else if (w == SLICE_ROW) begin
          if (data !== 32'd0) fail($sformatf("slice %0d ROW reads %h", slice, data));
@@ -307,7 +389,7 @@ index 9da48c9..86f2b9c 100644
        end else begin
          int in_use;
          bit quiet;
-@@ -1786,6 +1858,9 @@ module tournus_tb;
+@@ -1786,6 +1861,9 @@ module tournus_tb;
          unknown_events[p].delete();
          unknown_base[p] = 0;
          flush_base[p] = possible_fills[p];
@@ -317,7 +399,7 @@ index 9da48c9..86f2b9c 100644
        end
        coherent.delete();
        prune_threshold = 4000;
-@@ -1920,6 +1995,7 @@ module tournus_tb;
+@@ -1920,6 +1998,7 @@ module tournus_tb;
        read_check(REG_CPL_UNKNOWN, data);
        check_last_latency();
        for (int s = 0; s < PORTS; s++) read_check(REG_SLICE_BASE + 16'(256 * s + 4 * SLICE_STATUS), data);
@@ -325,7 +407,7 @@ index 9da48c9..86f2b9c 100644
        $display("FIGURE hit_latency_cycles %0d", worst_hit_latency);
      endtask
  
-@@ -2007,7 +2083,7 @@ module tournus_tb;
+@@ -2007,7 +2086,7 @@ module tournus_tb;
      endtask
  
      task automatic unmapped_accesses();
@@ -334,7 +416,42 @@ index 9da48c9..86f2b9c 100644
                                        16'h1400, 16'h2000, 16'hFFFC};
        logic [31:0] data;
        longint taken_edge;
-@@ -2818,6 +2894,7 @@ module tournus_tb;
+@@ -2339,6 +2418,7 @@ module tournus_tb;
+       logic [15:0] faulted;
+       logic [15:0] writer;
+       logic [15:0] other;
++      logic [15:0] wide [6] = '{16'hFFFF, 16'hAA55, 16'h55AA, 16'hFF00, 16'hAAAA, 16'h5555};
+       logic [7:0] no_coherent_domains [2];
+       int index;
+       longint start;
+@@ -2517,6 +2597,26 @@ module tournus_tb;
+       wait_commands();
+       settle_completions();
+       hold_sid.delete();
++
++      // moves of streams whose IDs have every bit set somewhere and clear somewhere, each held in
++      // the cache of every slice when it moves and requested on every slice after the move ended,
++      // so that an invalidation that misses the stream on one slice gives a stale verdict there
++      write_dir(BUS_FF, 1, 256, 1792);
++      write_dir(BUS_AA, 1, 256, 1024);
++      write_dir(BUS_55, 1, 256, 1280);
++      foreach (wide[i]) set_context(wide[i], 1, domains[i % 4]);
++      wait_commands();
++      for (int round = 0; round < 3; round++)
++        foreach (wide[i]) begin
++          for (int p = 0; p < PORTS; p++) send(p, wide[i], DIR_READ);
++          drain();
++          command_wait(OP_MOVE, wide[i], {24'd0, domains[(i + round + 1) % 4]});
++          check_last_latency();
++          for (int p = 0; p < PORTS; p++)
++            for (int k = 0; k < 4; k++) send(p, wide[i], k == 3 ? DIR_WRITE : DIR_READ);
++          drain();
++        end
++      settle_completions();
+     endtask
+ 
+     task automatic read_context_check(int index);
+@@ -2818,6 +2918,7 @@ module tournus_tb;
        command(OP_INVALIDATE_ALL, 0);
        repeat (40) @(negedge clk);
        run_bist(1, 1);
@@ -342,7 +459,7 @@ index 9da48c9..86f2b9c 100644
        repeat (200) @(negedge clk);
        traffic_off();
        drain();
-@@ -2977,6 +3054,7 @@ module tournus_tb;
+@@ -2977,6 +3078,7 @@ module tournus_tb;
        // the staging registers belong to the slices, which the core reset clears
        for (int slice = 0; slice < PORTS; slice += 3)
          for (int w = 0; w < 4; w++) read_check(REG_SLICE_BASE + 16'(256 * slice + 4 * w), data);
@@ -350,7 +467,7 @@ index 9da48c9..86f2b9c 100644
        drain();
        cold_check = 0;
        check_all_registers();
-@@ -3080,6 +3158,7 @@ module tournus_tb;
+@@ -3080,6 +3182,7 @@ module tournus_tb;
        cmd_data_value = 32'h0000_55AA;
        axil_random_delays = 1;
        for (int w = 0; w < 4; w++) read_check(REG_SLICE_BASE + 16'(256 * 1 + 4 * w), data);
@@ -358,7 +475,7 @@ index 9da48c9..86f2b9c 100644
        check_all_registers();
        expect_status(1, 1);
        expect_pending_commands(2);
-@@ -3352,6 +3431,182 @@ module tournus_tb;
+@@ -3352,6 +3455,182 @@ module tournus_tb;
        hold_sid.delete();
      endtask
  
@@ -541,7 +658,7 @@ index 9da48c9..86f2b9c 100644
      task automatic test_random();
        logic [31:0] data;
        logic [15:0] candidates [$];
-@@ -3435,10 +3690,11 @@ module tournus_tb;
+@@ -3435,10 +3714,11 @@ module tournus_tb;
              read_check(REG_CPL_UNKNOWN, data);
              read_check(REG_ECC_COUNT, data);
              read_check(REG_SLICE_BASE + 16'(256 * random_below(PORTS) + 4 * SLICE_STATUS), data);
@@ -554,7 +671,7 @@ index 9da48c9..86f2b9c 100644
              read_check(address, data);
            end
            default: repeat (random_below(120)) @(negedge clk);
-@@ -3468,6 +3724,7 @@ module tournus_tb;
+@@ -3468,6 +3748,7 @@ module tournus_tb;
          "workload": watchdog_limit = 80_000;
          "bist": watchdog_limit = 100_000;
          "invalidate": watchdog_limit = 100_000;
@@ -562,7 +679,7 @@ index 9da48c9..86f2b9c 100644
          default: watchdog_limit = 50_000;
        endcase
        case (test_name)
-@@ -3481,6 +3738,7 @@ module tournus_tb;
+@@ -3481,6 +3762,7 @@ module tournus_tb;
          "axil_reset": test_axil_reset();
          "tracker": test_tracker();
          "random": test_random();
