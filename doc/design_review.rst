@@ -415,8 +415,9 @@ Version 1.1
      - medium
      - The repair calls the flow's ``repair_design_helper`` with
        ``SLEW_MARGIN`` 20, as the 1.0 flow does (f637085).
-     - ``electrical`` of the 1.1 slice in the release run; of the top in
-       working runs only (``runs/eco-1.1-top.rst``)
+     - ``electrical`` of both 1.1 levels in the release run of 66b0232
+       (worst data slew at SS 0.164 ns at the slice, 0.171 ns at the top;
+       ``runs/release-1.1.rst``)
    * - E7
      - The patched top was synthesized with the common RTL files of the
        patched copy and of the 1.0 tree, so slang stopped on every common
@@ -426,5 +427,5 @@ Version 1.1
      - high (flow)
      - ``TOP_RTL`` takes the patched top files alone, and the recipe first
        checks that the patch leaves ``rtl/common`` unchanged (8d923fe).
-     - the top's ECO synthesis on the release run's build
-       (``runs/release-1.1.rst``)
+     - the top's ECO synthesis in the release run of 66b0232, which
+       went on to SIGNOFF PASS (``runs/release-1.1.rst``)

@@ -8,16 +8,17 @@ the top twice, once for each half of its root ports. Its ports, registers and
 ordering rules are specified in Tournus-SPC interface, and the floorplan and
 clocking in Tournus-SPC design plan.
 
-Every figure below comes from the release run of version 1.0, ``make
-signoff`` from a clean checkout of 149b72b (``runs/release-1.0.rst``): the
-whole sign-off run of the slice (``slice``), that of the top (``top``), and
+Unless the section Version 1.1 says otherwise, every figure below comes from
+the release run of version 1.0, ``make signoff`` from a clean checkout of
+149b72b (``runs/release-1.0.rst``): the whole sign-off run of the slice (``slice``), that of the top (``top``), and
 ``make measure`` on the two final layouts (``measure``). Results that rest on
 the SRAM models are estimates (see SRAM models and estimates).
 
-Both levels are signed off: each gave SIGNOFF PASS in its whole sign-off run
-of the release run and again in ``signoff run --release``, and the
-project's own checks passed on the same layouts. ``signoff/pending`` was
-empty at that release and is empty now.
+Both levels of 1.0 are signed off: each gave SIGNOFF PASS in its whole
+sign-off run of the release run and again in ``signoff run --release``, and
+the project's own checks passed on the same layouts. Both levels of 1.1 are
+signed off in the same way (below). ``signoff/pending`` was empty at both
+releases and is empty now.
 
 Version 1.1
 -----------
@@ -36,44 +37,87 @@ interface, sections on the slice registers and the 1.0 erratum):
   slice's chain and chains 0 to 3 of the top have 5,849 flops (1.0: 5,833);
   chain 4 keeps its 1,485 flops and its lockup latch.
 
-Version 1.1 is not signed off, and 1.0 is the current release. In the
-first release run of 1.1 (``runs/release-1.1.rst``, ``make signoff`` from a
-clean checkout of d33f672) the 1.1 slice gave SIGNOFF PASS in its whole
-sign-off run and in ``signoff run --release``; the run stopped at the top's
-ECO synthesis (design review E7). The 1.1 slice of that run:
+Version 1.1 is the current release, tag ``v1.1`` on 66b0232, and both of
+its levels are signed off: in the release run of 1.1 (``make signoff`` from
+a clean checkout of 66b0232, ``runs/release-1.1.rst``) the 1.1 slice and
+the 1.1 top each gave SIGNOFF PASS in their whole sign-off runs
+(``build/signoff/tournus_slice_eco``, ``build/signoff/tournus_eco``) and
+again in ``signoff run --release``, and ``make eco-scan-check``, ``make
+eco-xprop`` and ``make eco-measure`` passed on the 1.1 layouts. The views
+of 1.1 are those of ``make eco-handoff`` (``build/handoff-1.1``), with
+version 1.1 on the first line of each ``MANIFEST.txt``. The figures that
+the ECO changed, 1.0 (release run of 149b72b) against 1.1 (release run of
+66b0232):
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 46 27 27
 
    * - figure
      - 1.0
      - 1.1
-   * - setup, worst (SS)
+   * - slice: setup, worst (SS)
      - +27.5 ps
      - +26.9 ps
-   * - hold, worst (FF)
+   * - slice: hold, worst (FF)
      - +3.8 ps
      - +4.0 ps
-   * - placed cells, registers
+   * - slice: placed cells, registers
      - 27,634, 5,833
      - 27,805, 5,849
-   * - utilization
+   * - slice: cells added / removed, nets rerouted by the ECO
+     - n/a
+     - 254 / 83, 4,608
+   * - slice: utilization
      - 54.38%
      - 54.48%
-   * - IR drop at the power virus, VDD / VSS
+   * - slice: IR drop at the power virus, VDD / VSS
      - 0.340% / 0.295%
      - 0.340% / 0.295%
-   * - power on the workload
+   * - slice: power on the workload
      - 31.77 mW
      - 31.80 mW
-   * - port skew (FF), clock slew (TT)
+   * - slice: port skew (FF), clock slew (TT)
      - 24.2 ps, 42.9 ps
      - 24.2 ps, 43.3 ps
+   * - top: setup, worst (SS)
+     - +54.3 ps
+     - +53.5 ps
+   * - top: hold, worst (FF)
+     - +9.7 ps
+     - +8.8 ps
+   * - top: placed cells
+     - 10,282
+     - 10,301
+   * - top: cells added / removed, nets rerouted by the ECO
+     - n/a
+     - 427 / 408, 2,343
+   * - top: IR drop at the power virus, VDD / VSS
+     - 1.130% / 1.290%
+     - 1.131% / 1.292%
+   * - top: power on the workload, the slices' views included
+     - 150.69 mW
+     - 150.82 mW
+   * - top: port skew, clock slew (TT)
+     - 40.2 ps, 37.4 ps
+     - 41.8 ps, 37.6 ps
+   * - flat: setup (SS), hold (FF), boundary hold (FF)
+     - +27.5, +4.8, +28.2 ps
+     - +26.9, +5.0, +27.9 ps
+   * - flat: insertion of ``clk`` flops SS / FF
+     - 421.2 / 294.7 ps
+     - 421.2 / 294.7 ps
+   * - flat: skew of ``clk`` SS / FF
+     - 86.1 / 65.6 ps
+     - 86.2 / 65.6 ps
+   * - IR at 1.25 times over both levels, VDD / VSS (estimate)
+     - 1.303% / 1.370%
+     - 1.305% / 1.372%
 
-In working runs of the same flow the 1.1 top gave SIGNOFF PASS with setup
-+53.5 ps at SS and hold +8.8 ps at FF (1.0: +54.3 and +9.7). The figures
-below are those of 1.0.
+The sections below give the figures of the 1.0 release run. The ECO kept
+the outline, pins, budgets and supplies; where it changed a figure, the
+table above gives the 1.1 one, and the 1.1 sign-off runs and
+``build/measure-1.1`` give every other figure of 1.1.
 
 Views
 -----

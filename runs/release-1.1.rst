@@ -1,6 +1,128 @@
 Release run of version 1.1 (release-1.1)
 ========================================
 
+The release run: ``make signoff`` of 66b0232
+-------------------------------------------
+
+``make signoff`` from a clean clone of 66b0232 under ``/work``, with
+``build/`` linked to an empty folder (``/var/cache/tournus-rel11``), started
+2026-12-25 08:41 UTC. ORFS ran with 8 threads, as ``flow/common/orfs.mk``
+pins it, and the sign-off runs with ``-j 6`` (slice) and ``-j 10`` (top).
+Beside it ran only short function checks of a working checkout (bench and
+mutant draws of the 1.1 configurations, ``-j 2`` to ``-j 4``), and from
+11:41 the ``--release`` runs below. Its log ends:
+
+::
+
+    make eco-signoff-top: top 0, own checks 0, hand-off 0 (0 is a pass)
+    make signoff: slice 0, the rest 0 (0 is a pass)
+
+==========================================  ===============================
+stage                                       time (2026-12-25, UTC)
+==========================================  ===============================
+1.0 slice, synthesis to GDS and views       08:41 to 09:40 (59 min; detailed route 43 min)
+1.0 top, synthesis to GDS and views         09:40 to 10:28 (48 min), beside the slice's ECO
+1.1 slice ECO: synthesis, cones             09:40 to 09:42
+1.1 slice ECO: edit, with its route         09:42 to 10:34 (route 3,078 s)
+1.1 slice ECO: repair, with its route       10:37 to 11:24 (route 2,841 s)
+1.1 slice: final report, GDS, views         11:24 to 11:30
+1.1 slice: whole sign-off run (``-j 6``)    11:30 to 11:41, beside the top's ECO
+1.1 top ECO: synthesis, cones, edit         11:30 to 11:48 (route 1,017 s)
+1.1 top ECO: repair, final, GDS, views      11:48 to 12:12 (route 1,040 s)
+1.1 top: whole sign-off run (``-j 10``)     12:12 to 12:32, beside the own checks
+own checks: scan, X-propagation, activity   12:12 to 12:31
+``make eco-measure``, ``make eco-handoff``  12:32 to 12:48
+==========================================  ===============================
+
+Both ECOs gave the figures of the working runs and of the first attempt:
+the slice's router markers after each pass were 6,495 / 1,034 / 964 / 11 /
+0 in the edit and 5,112 / 674 / 521 / 4 / 1 / 1 / 0 in the repair (240
+cells added and 83 removed by the edit, 387 nets routed; 14 added and 26
+nets routed by the repair); the top's were 3,429 / 391 / 202 / 0 and 2,871
+/ 220 / 78 / 4 / 4 / 0 (402 added and 408 removed, 806 nets; 25 added and
+45 nets by the repair, before which the estimate read setup +53.0 ps and
+hold +25.4 ps at SS).
+
+Sign-off
+~~~~~~~~
+
+- 1.1 slice, ``signoff run signoff/tournus_slice_eco.toml --record -j 6``
+  in the release run (``build/signoff/tournus_slice_eco``): **SIGNOFF
+  PASS**, 29 passed; not applicable antenna, rebuilt, levels, faults and
+  record (``lock`` ran and passed). Its 17 figures equalled the rows that
+  c958a0a had committed from the first attempt, so ``runs/signoff.csv`` did
+  not change.
+- 1.1 slice, ``signoff run signoff/tournus_slice_eco.toml --release -j 6``
+  from a second clean clone of 66b0232 with the same build folder
+  (``build/signoff/release-slice-1.1``), 11:41 to 11:54: **SIGNOFF PASS**,
+  30 passed (``record`` among them, 19 of 19 items); not applicable
+  antenna, rebuilt, levels and faults.
+- 1.1 top, ``signoff run signoff/tournus_eco.toml --record -j 10`` in the
+  release run (``build/signoff/tournus_eco``): **SIGNOFF PASS**, 30 passed;
+  not applicable antenna, rebuilt, faults and record. ``levels`` read the
+  slice's run as PASS, ``frozen`` found 0 changes in ports, pins, pin
+  order, outline, placement and clock tree beyond the listed exceptions.
+  Its figures went into ``runs/signoff.csv`` (299a434).
+- 1.1 top, ``signoff run signoff/tournus_eco.toml --release -j 8`` from the
+  second clone at 299a434 (``build/signoff/release-top-1.1``), 12:32 to 12:56: **SIGNOFF PASS**,
+  31 passed (``record`` and ``lock`` among them); not applicable antenna,
+  rebuilt and faults.
+
+===============================  ===============  ===============  ===============  ===============
+figure                           slice 1.0        slice 1.1        top 1.0          top 1.1
+===============================  ===============  ===============  ===============  ===============
+placed cells                     27,634           27,805           10,282           10,301
+cells added / removed            n/a              254 / 83         n/a              427 / 408
+nets rerouted                    n/a              4,608            n/a              2,343
+setup SS / TT / FF (func)        +27.5 / +168.7   +26.9 / +169.1   +54.3 / +169.5   +53.5 / +167.9
+                                 / +230.4 ps      / +230.6 ps      / +221.7 ps      / +220.3 ps
+hold SS / TT / FF                +10.4 / +6.7     +10.5 / +7.0     +27.8 / +17.5    +25.8 / +16.8
+                                 / +3.8 ps        / +4.0 ps        / +9.7 ps        / +8.8 ps
+port skew                        24.2 ps          24.2 ps          40.2 ps          41.8 ps
+clock slew at TT                 42.9 ps          43.3 ps          37.4 ps          37.6 ps
+data slew, worst at SS           0.179 ns         0.164 ns         0.176 ns         0.171 ns
+IR drop VDD / VSS                0.340 / 0.295%   0.340 / 0.295%   1.130 / 1.290%   1.131 / 1.292%
+power on the workload            31.77 mW         31.80 mW         150.69 mW        150.82 mW
+router, DRC violations           0, 0             0, 0             0, 0             0, 0
+mutants, all / control           90 / 90%         90 / 90%         96.7 / 100%      96.7 / 100%
+===============================  ===============  ===============  ===============  ===============
+
+The 1.0 columns are the release run of 149b72b (``runs/release-1.0.rst``)
+and, for setup and hold at each corner, the rebuilt 1.0 databases of
+``runs/eco-1.1-slice.rst`` and ``runs/eco-1.1-top.rst``. Setup and hold at
+every mode and corner are within the ECO's goal of at most 5 ps below 1.0
+(the largest loss is 2.0 ps, the top's hold at SS), and ``goals`` passed at
+both levels (worst setup and hold, die area, and at the top throughput and
+latencies).
+
+Own checks and hand-off
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``make eco-scan-check`` (``build/scan-1.1``), 12:12 to 12:15: the
+  slice's chain of 5,849 flops traced in the order of its
+  ``scan_chain.tsv``, no flop off the chain, a walking one shifted through
+  with 0 mismatches (``scan check PASS``); at the top, chains 0 to 3 of
+  5,849 flops each and chain 4 of 1,485, each shifted through with 0
+  mismatches (``scan check PASS``).
+- ``make eco-xprop`` (``build/xprop-1.1``): ``XPROP PASS`` on the patched
+  RTL and on the 1.1 final netlists, 23 control output bits, 1,312
+  samples, none unknown.
+- ``make eco-measure`` (``build/measure-1.1/summary.txt``): ``MEASURE
+  PASS``, 34 figures pass and 15 are information only: flat setup +26.9 ps
+  at SS, flat hold +5.0 ps at FF, +27.9 ps across the slice boundary;
+  insertion of ``clk`` flops 421.2 ps (SS) and 294.7 ps (FF), of
+  ``axil_clk`` flops 460.5 and 295.0 ps; flat ``clk`` skew 86.2 and 65.6
+  ps; inside the slice 298.4 ps of insertion and 46.0 ps of skew at SS;
+  slice utilization 54.48%; SLVT share 9.91% (slice), 9.42% (top), 9.87%
+  (all); IR at 1.25 times VDD 1.305% and VSS 1.372% over both levels, with
+  the SRAMs at the specification's figures (1.0: 1.303%, 1.370%).
+- ``make eco-handoff`` (``build/handoff-1.1``): 38 files for the slice and
+  56 for the top, each ``MANIFEST.txt`` opening with version 1.1.
+- ``make eco-handoff-records``, run afterwards on the same build, wrote
+  ``runs/release-1.1/`` (pin maps, timing excerpts and IR maps of both
+  levels), and ``make eco-slice-picture`` wrote ``runs/eco-1.1-slice.png``
+  (254 ECO cells).
+
 First attempt: ``make signoff`` of d33f672
 ------------------------------------------
 
@@ -89,8 +211,8 @@ Setup and hold at every mode and corner are within the ECO's goals (at most
 5 ps worse than 1.0): setup SS +26.9, TT +169.1, FF +230.6 ps; hold SS
 +10.5, TT +7.0, FF +4.0 ps.
 
-After this attempt
-------------------
+After the first attempt
+-----------------------
 
 The top's ECO, its sign-off run, the own checks and the hand-off of 1.1
 were not run by this ``make signoff``. As a check of the flow's remaining

@@ -23,3 +23,5 @@ eco-1.1-slice-a1,2026-12-24,tournus_slice,6_final (eco),27.9,0,3.6,0,n/a,27796,1
 eco-1.1-top-a1,2026-12-24,tournus,6_final (eco),53.4,0,9.6,0,n/a,n/a,125125,n/a,bac4d0d; first routing attempt (held wires) of the functional ECO on a rebuilt 1.0 top against the slice's 1.1 views; 406 cells added 408 removed 1536 nets rerouted; SIGNOFF FAIL (routing drc levels gatesim; signoff/pending)
 eco-1.1-slice,2026-12-25,tournus_slice,6_final (eco),27.4,0,4.1,0,0,27794,19645,54.5,c1d5421; functional ECO routed in place on a rebuilt 1.0 slice; 243 cells added 83 removed 4592 nets rerouted; SIGNOFF PASS (build/signoff/tournus_slice_eco)
 eco-1.1-top,2026-12-25,tournus,6_final (eco),53.9,0,8.8,0,0,10285,125125,70.3,c1d5421; functional ECO routed in place against the slice's 1.1 views; 411 cells added 408 removed 2325 nets rerouted; SIGNOFF FAIL (electrical: 7 pins up to 203.1 ps slew at SS; signoff/pending)
+release-1.1-slice,2026-12-25,tournus_slice,6_final (eco),26.9,0,4.0,0,0,27805,19645,54.5,66b0232 (v1.1); make signoff from a clean checkout; functional ECO on the rebuilt 1.0 slice; 254 cells added 83 removed 4608 nets rerouted; ECO routes 3078 s and 2841 s; SIGNOFF PASS (--record and --release)
+release-1.1-top,2026-12-25,tournus,6_final (eco),53.5,0,8.8,0,0,10301,125125,70.4,66b0232 (v1.1); make signoff from a clean checkout; functional ECO against the slice's 1.1 views; 427 cells added 408 removed 2343 nets rerouted; SIGNOFF PASS (--record and --release); flat hold +5.0 ps and skew 86.2 ps; make eco-measure PASS

@@ -8,107 +8,119 @@ slices (`tournus_slice`, hardened once and placed four times) hold the context
 cache, the window banks and the write tracker. The top (`tournus`) holds the
 two-level context table with SECDED, the round-robin miss server, the move
 sequencer and the AXI4-Lite register block. The design is built in ASAP7 with
-OpenROAD-flow-scripts and the project's own Tcl hooks: 120,818 cells in the
-final layouts (four slices of 27,634 and 10,282 in the top) and 19
-SRAM macros.
+OpenROAD-flow-scripts and the project's own Tcl hooks: 121,521 cells in the
+final layouts of version 1.1 (four slices of 27,805 and 10,301 in the top)
+and 19 SRAM macros.
 
 ![chip](runs/tournus.png)
 
-The picture is the floorplan of the routed chip of the release run: the
-context-table column with its three SRAMs in the west, the four slices in a
-row along the south edge, the top's logic in the band above them, and the
-pins on the north, south and west edges. `runs/tournus_slice.png` shows the
-slice, with its four window banks in two columns and the logic in the
-channel between them.
+The picture is the floorplan of the routed chip of the 1.0 release run, which
+the 1.1 ECO keeps: the context-table column with its three SRAMs in the west,
+the four slices in a row along the south edge, the top's logic in the band
+above them, and the pins on the north, south and west edges.
+`runs/tournus_slice.png` shows the slice, with its four window banks in two
+columns and the logic in the channel between them, and
+`runs/eco-1.1-slice.png` the slice of the 1.1 release run with the ECO's
+254 new cells marked (`make eco-slice-picture`).
 
-## Release 1.0
+## Release 1.1
 
-**Release 1.0 is the current release; version 1.1 is not signed off**
-(its first release run stopped at the top's ECO, below). **Both levels of
-1.0 are signed off.** Version 1.0 is commit 149b72b. `make
-signoff` ran whole from a clean checkout of it (the release run,
-`runs/release-1.0.rst`): the slice and the top each gave SIGNOFF PASS in
-their whole sign-off runs, and again in `signoff run --release`; the
-project's own checks and the hand-off passed. `signoff/pending` was empty at that release.
+**Release 1.1 is the current release. Both levels of 1.1 are signed off.**
+Version 1.1 is commit 66b0232, tag `v1.1`. `make signoff` ran whole from a
+clean checkout of it (the release run, `runs/release-1.1.rst`): it built
+1.0, made the ECO of both levels, and the 1.1 slice and the 1.1 top each gave
+SIGNOFF PASS in their whole sign-off runs, and again in `signoff run
+--release`; the project's own checks and the 1.1 hand-off passed.
+`signoff/pending` is empty.
 
 | | |
 |---|---|
-| version | 1.0, tag `v1.0` |
-| commit | 149b72b (the design, flow and constraints that the release run built) |
-| release run | `make signoff` from a clean checkout of 149b72b, 2026-12-24, recorded in `runs/release-1.0.rst` |
+| version | 1.1, tag `v1.1`; `ID` reads 0x5350_4302 |
+| commit | 66b0232 (the design, patch, flow and constraints that the release run built) |
+| release run | `make signoff` from a clean checkout of 66b0232, 2026-12-25, 08:41 to 12:48 UTC, recorded in `runs/release-1.1.rst` |
 | slice `tournus_slice` | **SIGNOFF PASS** in the release run (`--record`) and in `signoff run --release` |
-| top `tournus` | **SIGNOFF PASS** in the release run (`--record`); **SIGNOFF PASS** in `signoff run --release` |
-| own checks | `make scan-check`, `make xprop` and `make measure` passed on the final layouts |
-| hand-off views | `make handoff` built every view of both levels (`build/handoff`, not committed) |
+| top `tournus` | **SIGNOFF PASS** in the release run (`--record`) and in `signoff run --release` |
+| own checks | `make eco-scan-check`, `make eco-xprop` and `make eco-measure` passed on the 1.1 layouts |
+| hand-off views | `make eco-handoff` built every view of both levels, with version 1.1 in each `MANIFEST.txt` (`build/handoff-1.1`, not committed) |
 
-## Version 1.1, not signed off
+What changed from 1.0 (`doc/interface.rst` gives the registers, and
+`doc/integration.rst` the 1.1 views):
 
-Release 1.0 is the current release. Version 1.1 adds per-port fault
-telemetry (slice register 6, `FAULT_COUNT`, forwarded by the top's register
-block, and `ID` 0x5350_4302), made as a functional ECO on the final 1.0
-databases; `doc/interface.rst` gives the register and the 1.0 erratum on
-registers 6 and 7. The RTL and testbench change is `eco/tournus-1.1.patch`,
-which `make eco-sources` applies to a copy in `build/eco/src`; the 1.0
-sources, constraints and flow are unchanged, so `make signoff-1.0` (or
-`make signoff` on tag `v1.0`) still builds 1.0. `make signoff` builds 1.0
-and then the ECO of both levels (`flow/eco/functional.mk`), signs off
-`signoff/tournus_slice_eco.toml` and `signoff/tournus_eco.toml`, runs the
-own checks on the 1.1 layouts and builds the 1.1 hand-off.
+- Slice register 6 (`0x1018 + 0x100 N`) is forwarded by the top's register
+  block and is `FAULT_COUNT`: bits 15:0 count the verdicts of root port N
+  with a cause other than 0, saturating at 0xFFFF; bits 31:16 read zero. A
+  write of any value clears it, with OKAY. `rst_n` clears it; `axil_rst_n`,
+  BIST and `CONTROL` bit 1 leave it alone. Register 7 stays unmapped
+  (SLVERR). In 1.0 both were unmapped, which the 1.0 specification misstated
+  as OKAY (the erratum in `doc/interface.rst`).
+- `ID` reads 0x5350_4302 (1.0: 0x5350_4301).
+- Ports, pins, outlines, latency and throughput are those of 1.0.
+- The change is a functional ECO on the final 1.0 databases: the RTL and
+  bench change is `eco/tournus-1.1.patch`, applied to a copy in
+  `build/eco/src`; the ECO script (`flow/eco/functional.mk`) synthesizes the
+  patched RTL, copies the changed registers' fan-in cones into the database,
+  sweeps the dead gates, places only the new cells with the 1.0 cells locked
+  and reroutes in place. The slice gained 254 cells and lost 83
+  (4,608 nets rerouted), the top gained 427 and lost 408 (2,343
+  nets rerouted). The 16 count registers of each slice are scan flops on its
+  chain, so each slice's chain has 5,849 flops (1.0: 5,833).
 
-The first release run of 1.1, `make signoff` from a clean checkout of
-d33f672 on 2026-12-25 (`runs/release-1.1.rst`), built 1.0 and the slice's
-ECO, and the 1.1 slice gave **SIGNOFF PASS** in its whole sign-off run
-(setup +26.9 ps at SS, hold +4.0 ps at FF; 1.0: +27.5 and +3.8; 254 cells
-added, 83 removed, 4,608 nets rerouted) and again in `signoff run
---release`. The run then stopped in the top's ECO, at the synthesis of the
-patched top, which no run of the committed flow had reached: the common
-RTL files were read twice (fixed in 8d923fe). So the top of 1.1 has no
-sign-off run from a release run. Working runs of the same flow on a rebuilt
-1.0 gave both levels SIGNOFF PASS: the slice (f637085, sign-off run
-`build/signoff/slice_fix`) with the figures above, and the top against
-those slice views (setup +53.5 ps, hold +8.8 ps at FF; 1.0: +54.3 and
-+9.7; 427 cells added, 408 removed, 2,343 nets rerouted; 31 checks
-passed). Those runs are not release runs: their top netlist came from a
-synthesis before the ECO flow was committed.
+How to build each version:
 
-The ECO is routed in place (design review E5): the first method, which held
-every untouched wire as special wiring, left corner-spacing and end-of-line
-markers, and the router now rewrites wires of nets near its work, which
-`nets_rerouted` counts.
+- 1.1: `make signoff` on main or on tag `v1.1`. It rebuilds 1.0 of both
+  levels from the sources, then the ECO, the sign-off runs of
+  `signoff/tournus_slice_eco.toml` and `signoff/tournus_eco.toml`, the own
+  checks and `build/handoff-1.1`. The release run took 4 h 07 min on this
+  machine (`runs/release-1.1.rst`).
+- 1.0: `make signoff-1.0` on main (the 1.0 sources, constraints and flow are
+  unchanged), or `make signoff` on tag `v1.0`, which is how the 1.0 release
+  run built it.
+
+## Release 1.0
+
+Release 1.0 is the previous release, commit 149b72b, tag `v1.0`. `make
+signoff` ran whole from a clean checkout of it on 2026-12-24 (the release
+run, `runs/release-1.0.rst`): the slice and the top each gave SIGNOFF PASS
+in their whole sign-off runs and in `signoff run --release`, and the own
+checks and the hand-off passed. Its figures stand in the 1.0 column below.
 
 ## Targets and results
 
-Every figure comes from the release run of 149b72b: the whole sign-off run
-of each level (`build/signoff/tournus_slice`, `build/signoff/tournus`) and
-`make measure` on the two final layouts (`build/measure`).
+Every 1.1 figure comes from the release run of 66b0232: the whole sign-off
+run of each 1.1 level (`build/signoff/tournus_slice_eco`,
+`build/signoff/tournus_eco`) and `make eco-measure` on the two 1.1 layouts
+(`build/measure-1.1`). The 1.0 column is that of the release run of 149b72b
+(`runs/release-1.0.rst`). The ECO's own goal, setup and hold at each corner
+at most 5 ps below 1.0's, is met at every corner (`runs/release-1.1.rst`
+compares them): slice setup +26.9 / +169.1 / +230.6 ps, hold +10.5 / +7.0 / +4.0 ps; top setup +53.5 / +167.9 / +220.3 ps, hold +25.8 / +16.8 / +8.8 ps (SS / TT / FF).
 
-| target (specification) | limit | measured | run |
-|---|---|---|---|
-| checks per second, four slices | 4 per ns | 4.0 per ns | bench `workload`, both sign-off runs |
-| hit verdict latency | at most 6 cycles | 6 | bench, all runs |
-| invalidation to last acknowledgment | at most 7 cycles | 4 | bench `invalidate`, `moves` |
-| core clock, setup at SS with 5% OCV, slice | 1.0 GHz | +27.5 ps, met in every mode and corner | sign-off, slice |
-| core clock, setup at SS with 5% OCV, top | 1.0 GHz | +54.3 ps, met in every mode and corner; flat +27.5 ps at SS in every mode | sign-off, top; `make measure` |
-| hold, slice | 0 ps | +3.8 ps at FF, met in every mode and corner | sign-off, slice |
-| hold, top | 0 ps | +9.7 ps at FF, met in every mode and corner | sign-off, top |
-| hold, flat across both levels | 0 ps | +4.8 ps at FF in every mode; across the slice boundary +28.2 ps | `make measure` |
-| slice utilization, final layout | 54% | 54.38% | `make measure` |
-| slice cells | about 25,000 | 27,634 with `CACHE_ENTRIES` at 48 (+10.5%) | sign-off, slice |
-| top's own cells | about 14,000 | 10,282 (-26.6%), with all function built | sign-off, top |
-| all cells | about 114,000 | 120,818 (4 x 27,634 and 10,282; +6.0%) | both sign-off runs |
-| SLVT share of cells | at most 32% | slice 9.88%, top 9.17%, all 9.82% | `make measure` |
-| insertion from the top root, `clk` flops | 595 ps | 421.2 ps at SS, 294.7 ps at FF | `make measure` |
-| insertion from the top root, `axil_clk` flops | 714 ps | 457.2 ps at SS, 292.9 ps at FF | `make measure` |
-| insertion inside a slice | 350 ps | 298.2 ps at SS, 199.1 ps at FF | `make measure` |
-| skew, `clk`, flat over both levels | 100 ps | 86.1 ps at SS, 65.6 ps at FF | `make measure` |
-| skew, inside each level | 100 ps | slice 46.0 ps at SS, 43.0 ps at FF; top 63.7 ps over its `clk` flops at SS | `make measure` |
-| port registers about their mean arrival | 50 ps | slice 24.2 ps (FF), top 40.2 ps (SS) | sign-off, both levels |
-| clock slew at TT | 60 ps | slice 42.9 ps, top 37.4 ps | sign-off, both levels |
-| data slew | 200 ps | slice 179 ps, top 176 ps at SS | sign-off, both levels |
-| static IR drop at the power virus | slice 0.5%, top 1.9% | slice VDD 0.340%, VSS 0.295%; top VDD 1.130%, VSS 1.290% | sign-off, both levels |
-| static IR drop at 1.25x the power virus, over both levels | 3% a rail | VDD 1.303%, VSS 1.370% with the SRAMs at the specification's figures; VDD 1.824%, VSS 1.964% with their Liberty power added as sign-off counts it (at 1.0 times this count reads what sign-off reads within 0.3%) | `make measure` (estimate) |
-| die area | slice 19,645 um2, top 125,125 um2 | 19,645 um2 (97.794 x 200.88 um), 125,125 um2 (500.5 x 250 um) | sign-off goals |
-| router and DRC violations | 0 | 0 at both levels | sign-off, both levels |
+| target (specification) | limit | 1.1 (release run of 66b0232) | 1.0 (release run of 149b72b) | run (1.1) |
+|---|---|---|---|---|
+| checks per second, four slices | 4 per ns | 4.0 per ns | 4.0 per ns | bench `workload`, both sign-off runs |
+| hit verdict latency | at most 6 cycles | 6 | 6 | bench, all runs |
+| invalidation to last acknowledgment | at most 7 cycles | 4 | 4 | bench `invalidate`, `moves` |
+| core clock, setup at SS with 5% OCV, slice | 1.0 GHz | +26.9 ps, met in every mode and corner | +27.5 ps | sign-off, slice |
+| core clock, setup at SS with 5% OCV, top | 1.0 GHz | +53.5 ps, met in every mode and corner; flat +26.9 ps at SS in every mode | +54.3 ps; flat +27.5 ps | sign-off, top; `make eco-measure` |
+| hold, slice | 0 ps | +4.0 ps at FF, met in every mode and corner | +3.8 ps | sign-off, slice |
+| hold, top | 0 ps | +8.8 ps at FF, met in every mode and corner | +9.7 ps | sign-off, top |
+| hold, flat across both levels | 0 ps | +5.0 ps at FF in every mode; across the slice boundary +27.9 ps | +4.8 ps; boundary +28.2 ps | `make eco-measure` |
+| slice utilization, final layout | 54% | 54.48% | 54.38% | `make eco-measure` |
+| slice cells | about 25,000 | 27,805 with `CACHE_ENTRIES` at 48 (+11.2%) | 27,634 (+10.5%) | sign-off, slice |
+| top's own cells | about 14,000 | 10,301 (-26.4%), with all function built | 10,282 (-26.6%) | sign-off, top |
+| all cells | about 114,000 | 121,521 (4 x 27,805 and 10,301; +6.6%) | 120,818 (+6.0%) | both sign-off runs |
+| SLVT share of cells | at most 32% | slice 9.91%, top 9.42%, all 9.87% | 9.88%, 9.17%, 9.82% | `make eco-measure` |
+| insertion from the top root, `clk` flops | 595 ps | 421.2 ps at SS, 294.7 ps at FF | 421.2 ps, 294.7 ps | `make eco-measure` |
+| insertion from the top root, `axil_clk` flops | 714 ps | 460.5 ps at SS, 295.0 ps at FF | 457.2 ps, 292.9 ps | `make eco-measure` |
+| insertion inside a slice | 350 ps | 298.4 ps at SS, 199.3 ps at FF | 298.2 ps, 199.1 ps | `make eco-measure` |
+| skew, `clk`, flat over both levels | 100 ps | 86.2 ps at SS, 65.6 ps at FF | 86.1 ps, 65.6 ps | `make eco-measure` |
+| skew, inside each level | 100 ps | slice 46.0 ps at SS, 43.4 ps at FF; top 66.2 ps over its `clk` flops at SS | slice 46.0, 43.0 ps; top 63.7 ps | `make eco-measure` |
+| port registers about their mean arrival | 50 ps | slice 24.2 ps (FF), top 41.8 ps (SS) | slice 24.2 ps, top 40.2 ps | sign-off, both levels |
+| clock slew at TT | 60 ps | slice 43.3 ps, top 37.6 ps | slice 42.9 ps, top 37.4 ps | sign-off, both levels |
+| data slew | 200 ps | slice 164 ps, top 171 ps at SS | slice 179 ps, top 176 ps | sign-off, both levels |
+| static IR drop at the power virus | slice 0.5%, top 1.9% | slice VDD 0.340%, VSS 0.295%; top VDD 1.131%, VSS 1.292% | slice 0.340%, 0.295%; top 1.130%, 1.290% | sign-off, both levels |
+| static IR drop at 1.25x the power virus, over both levels | 3% a rail | VDD 1.305%, VSS 1.372%, with the SRAMs at the specification's figures | VDD 1.303%, VSS 1.370%; with SRAM Liberty power 1.824%, 1.964% | `make eco-measure` (estimate) |
+| die area | slice 19,645 um2, top 125,125 um2 | 19,645 um2, 125,125 um2 (unchanged) | 19,645 um2, 125,125 um2 | sign-off goals, `frozen` |
+| router and DRC violations | 0 | 0 and 0 at the slice, 0 and 0 at the top | 0 at both levels | sign-off, both levels |
 
 Timing that touches the SRAM macros rests on their typical-only models, and
 IR figures rest on the specification's SRAM power, so both are estimates
@@ -116,71 +128,57 @@ IR figures rest on the specification's SRAM power, so both are estimates
 
 ## Closed and open
 
-Closed in this release (the closure work, design review rows F1 to F14):
+Closed in release 1.1 (design review rows E1 to E7):
 
-- hold at the top, in the bus clocks and in shift mode: the bus reset is
-  timed against `s_axil_aclk` (F1), a hold stage repairs the bus clocks one
-  corner a session (F2), and scan chain 4 is ordered by clock with one lockup
-  latch (F3); the top's hold is +9.7 ps at FF in every mode;
-- hold in the slice and across its boundary: the top is built on the
-  slice's final views, written from an SDC without input drivers in a
-  session a corner (F4, F12), and flat timing joins both parts of each
-  boundary net (F14); flat hold +4.8 ps, boundary hold +28.2 ps at FF;
-- skew and port skew: the top's tree corrections and the ports' clock ECO
-  (F13); flat `clk` skew 86.1 ps at SS, top port skew 40.2 ps;
-- slew at both levels (F7), the top's IR drop at the slices with the denser
-  slice supply pins (F5), and the own IR estimate at 1.25 times on
-  sign-off's feed points and power (F6);
-- the slice's detailed routing, 47 minutes in the release run (F8), the
-  layout pictures (F9), the miss server's service bound (F10), and `make
-  signoff` run whole from a clean checkout (F11, this release run);
-- the hand-off views, the integration notes (`doc/integration.rst`) and
-  this release.
+- the register and its tests: `FAULT_COUNT` of every slice counts each
+  faulted cause and no grant, the four slices independently, saturates at
+  0xFFFF, and clears with OKAY on a write; register 7 still gets SLVERR and
+  `ID` reads 0x5350_4302 (E1); a faulted verdict every cycle across a clear
+  and a read is checked by the rule at the ports (E3); `rst_n` clears the
+  counts, and `axil_rst_n`, BIST and `CONTROL` bit 1 leave them alone (bench
+  run `fault_count`, `tb/README.rst`), with a faulted verdict counted by
+  the bench only at an edge with `rst_n` high, also in gate-level runs (E4);
+- the count registers are scan flops with an enable at D and no clock gate,
+  on an existing leaf of the slice's ungated register tree near them (E2);
+- the ECO itself, on the final 1.0 databases with the 1.0 cells locked, and
+  routed in place (E5), with the slew margin of its repair (E6) and the
+  synthesis of the patched top (E7); each level's `[frozen]` table keeps the
+  1.0 outline, pins, placement and clock tree, with the new sinks and the
+  removed cells under `except`;
+- this release run, with both 1.1 levels at SIGNOFF PASS, the own checks on
+  the 1.1 layouts and the 1.1 hand-off.
 
 Open, and weaknesses known:
 
-- Cell count against the estimate, with `CACHE_ENTRIES` at 48: the slice
-  has 27,634 cells against about 25,000 (+10.5%), the top 10,282 against
-  about 14,000 (-26.6%), and the whole chip 120,818 against about 114,000
-  (+6.0%). No function was added or cut to move these.
+- Cell count against the estimate, with `CACHE_ENTRIES` at 48: the 1.1
+  slice has 27,805 cells against about 25,000 (+11.2%), the top 10,301 against
+  about 14,000 (-26.4%), and the whole chip 121,521 against about 114,000
+  (+6.6%). No function was added or cut to move these.
 - Timing through the SRAMs rests on the kit's typical-only models with a 10%
   derate, and power and IR drop on the specification's SRAM figures, so both
   are estimates. The BIST runs show the engines and netlists working against
   behavioural SRAM models, not the memories.
-- In the sign-off runs of `make signoff` the `lock` check was not
-  applicable, since it found nothing to compare against from that checkout;
-  the `--release` runs of the same build ran it, and it passed.
+- Each ECO session's detailed route at the slice sweeps the whole block: in
+  the release run the edit's and the repair's routes took 51 and 47
+  minutes, most of the slice's ECO. The in-place route rewrites wires of
+  nets near the change (4,608 nets rerouted at the slice, 2,343 at the
+  top). Releasing fewer scan nets did not shorten a pass (probe,
+  `runs/release-1.1.rst`); one route for the edit and the repair together is
+  untried.
 - The ECO's detailed route of an earlier top (top-08) stuck at 103 spacing
   markers between clock wires and the rails, for a cause not found; the
-  release top routed clean through the same ECO.
-- Surviving mutants: the top's one (an epoch bit, equivalent, argued in
-  `tb/README.rst`) and five of the slice's, each with its reason in
-  `tb/README.rst` (the sixth listed there, bit 0 of the tracker demand, was
-  proved equivalent in the release run).
+  release tops of 1.0 and 1.1 routed clean.
+- Surviving mutants of the sign-off draws: the top's one (an epoch bit,
+  equivalent, argued in `tb/README.rst`) and five of the slice's, each with
+  its reason in `tb/README.rst`. A draw of the patched top with seed 2 (a
+  probe, not sign-off) left five survivors in 1.0 logic; after this release
+  a new case in `invalidate` catches one of them (bench of c523e64, merged
+  after the tag: the probe then read 86.7%, 26 of 30), and `tb/README.rst`
+  gives the reasons of the other four, argued and not proved. The release
+  run's bench is that of 66b0232, without that case.
 
-- Version 1.1 (above): no release run has reached its end. The first,
-  of d33f672, stopped at the top's ECO synthesis (fixed in 8d923fe); its
-  slice passed. On this machine that run spent 87 and 48 minutes on the 1.0
-  levels and 128 minutes on the slice's ECO, and the whole `make signoff`
-  with the `--release` runs would take about 6 h 20 min run step after
-  step; 49bb15d runs independent steps side by side.
-- The in-place ECO route rewrites wires of nets near the change (4,608 nets
-  rerouted at the slice for 413 changed in the release run), and in the
-  flow of d33f672 the nets on every scan flop's SE and SI pins (about 6,100
-  at the slice) are routed afresh in each ECO session, which made each
-  session's detailed route take 58 to 59 minutes at the slice.
-- A mutant probe of the patched top with a seed other than the sign-off's
-  (working checkout, not a sign-off run) scored 83.3% (25 of 30), with five
-  survivors in 1.0 logic: `u_spine_input.inv_sid[6]` stuck at 0 (slice 3),
-  bit 10 of a context store's BIST address inverted, a constant bit in
-  `u_bist_control.done`, `u_collector.clear` stuck at 0 in its latency
-  maximum, and bit 2 of `u_admission.tracker_demand` inverted (slice 0; the
-  1.0 release run proved it equivalent). The others have no test of their
-  own yet; the sign-off draws pass.
-
-`signoff/pending` is empty: the 1.1 slice passed every check in the release
-run, and the 1.1 top has no sign-off run of a release run to hold a miss;
-the 1.0 levels have no pending row.
+`signoff/pending` is empty: both 1.1 levels passed every check in the
+release run.
 
 ## Hand-off views
 
@@ -191,7 +189,8 @@ those of version 1.1 into `build/handoff-1.1`, and `make signoff` ends with
 that. Each folder holds a `MANIFEST.txt` that opens with the version and names
 the run or file behind every view, and
 `doc/integration.rst` describes them. The IR maps and short timing excerpts
-of the release run are committed in `runs/release-1.0/`.
+of the release runs are committed in `runs/release-1.0/` and
+`runs/release-1.1/`.
 
 | view | slice (`build/handoff/tournus_slice`) | top (`build/handoff/tournus`) | made by |
 |---|---|---|---|
@@ -221,13 +220,16 @@ design is the final netlist. At the slice level sign-off runs the same bench
 with the slice's final netlist in the slice copies and the rest of the top
 as RTL (`designs/tournus_slice.json`). The engines run against the
 behavioural SRAM models of `tb/macros`, so the runs show the engines,
-wrappers and netlists working, not the memories. In the release run
-`final/test=bist` passed at both levels from all four starts.
+wrappers and netlists working, not the memories. In the release run of
+1.0 `final/test=bist` passed at both levels from all four starts, and in
+that of 1.1 sign-off's `final/test=bist` item passed at both 1.1 levels.
 
 ## RTL freeze and outlines
 
 The RTL is frozen from 85191d5. Later RTL changes need a reason from a
-report, a review finding or a failing test; none has been made since. The
+report, a review finding or a failing test; none has been made to the 1.0
+sources since. Version 1.1 changes the RTL only through
+`eco/tournus-1.1.patch`, which `make` applies to a copy. The
 outlines, derived from the final layouts of slice-06 and top-03:
 
 | level | core | die | basis |
@@ -280,19 +282,28 @@ the ASAP7 platform, OpenSTA (`sta`), Icarus Verilog, KLayout, and rumur
 | `make early` | `signoff --early` on both levels |
 
 `build/` holds every output. It may be a link to another disk. In the
-release run, the slice took 65 minutes from synthesis to GDS on 8 threads (47 minutes of it detailed routing), the top 48 minutes, and the sign-off runs 12 minutes (slice) and 21 minutes (top); all of `make signoff` took 3 hours 0 minutes, from 03:16 to 06:16 UTC.
+release run of 1.0, the slice took 65 minutes from synthesis to GDS on 8
+threads (47 minutes of it detailed routing), the top 48 minutes, and the
+sign-off runs 12 minutes (slice) and 21 minutes (top); all of `make signoff`
+took 3 hours 0 minutes, from 03:16 to 06:16 UTC. In the release run of 1.1,
+`make signoff` took 4 hours 7 minutes (08:41 to 12:48 UTC): 59 minutes for
+the 1.0 slice, 1 hour 49 minutes for the slice's ECO (two detailed routes of
+51 and 47 minutes) beside the 1.0 top, 43 minutes for the top's ECO beside
+the slice's sign-off run, 20 minutes for the top's sign-off run beside the
+own checks, and 16 minutes for `make eco-measure` and `make eco-handoff`
+(`runs/release-1.1.rst`).
 
 ## Checks of the project's own
 
-| check | where | state in the release run |
+| check | where | state in the release run of 1.1 |
 |---|---|---|
 | floorplan and scan targets of the placed slice | `flow/scripts/check_floorplan.tcl`, in ci | passes on the 48-entry slice in ci; fails as it should on `tests/cases/slice_config_m7.mk` |
-| protocol models | `model/`, `make model` | not part of `make signoff`; run on 149b72b beside the release run: both pass (1,241,544 and 2,295,956 states), and each of eight rules switched off gives its counterexample |
-| scan shift simulation through all five chains | `make scan-check` | passed on both final netlists: the slice's chain of 5,833 flops, and at the top all five chains (4 x 5,833 through the slices, chain 4 with 1,313 `clk` flops, the lockup latch and 172 `axil_clk` flops), each shifted through with no mismatch; `make scan-check-selftest` breaks a link and bypasses the latch, each caught on the release build |
-| four-state simulation, no unknown control output after reset | `make xprop` | passed (`XPROP PASS`) on the RTL and on both final netlists; `make xprop-selftest` (resets released too early) is caught on the release build |
-| flat timing, insertion and skew from the top root, utilization, SLVT share, IR drop at 1.25 times the virus | `make measure` | MEASURE PASS: 34 figures pass and 15 are information only (`build/measure/summary.txt`); `make measure-selftest` feeds broken inputs, each caught on the release build |
-| hand-off views | `make handoff` | passed: 38 files for the slice and 56 for the top, each listed in its `MANIFEST.txt`; each input check fails once on a bad input |
-| pin maps and timing excerpts for the records | `make handoff-records`, `make handoff-selftest` | wrote `runs/release-1.0/`; both scripts refuse a broken input (`tests/handoff/`, run on the release build) |
+| protocol models | `model/`, `make model` | not part of `make signoff` and not run for 1.1, whose change touches no modelled protocol; run on 149b72b beside the 1.0 release run: both pass (1,241,544 and 2,295,956 states), and each of eight rules switched off gives its counterexample |
+| scan shift simulation through all five chains | `make eco-scan-check` (`make scan-check` for 1.0) | passed on both 1.1 netlists: the slice's chain of 5,849 flops, and at the top all five chains (4 x 5,849 through the slices, chain 4 as in 1.0 with 1,313 `clk` flops, the lockup latch and 172 `axil_clk` flops), each shifted through with no mismatch; `make scan-check-selftest` breaks a link and bypasses the latch, each caught on the 1.0 release build |
+| four-state simulation, no unknown control output after reset | `make eco-xprop` | passed (`XPROP PASS`, 23 control output bits, 1,312 samples, none unknown) on the patched RTL and on the 1.1 final netlists; `make xprop-selftest` (resets released too early) is caught on the 1.0 release build |
+| flat timing, insertion and skew from the top root, utilization, SLVT share, IR drop at 1.25 times the virus | `make eco-measure` | MEASURE PASS: 34 figures pass and 15 are information only (`build/measure-1.1/summary.txt`); `make measure-selftest` feeds broken inputs, each caught on the 1.0 release build |
+| hand-off views | `make eco-handoff` | passed: 38 files for the slice and 56 for the top, each listed in its `MANIFEST.txt` under version 1.1 |
+| pin maps and timing excerpts for the records | `make eco-handoff-records` | wrote `runs/release-1.1/` from the 1.1 hand-off; `make handoff-selftest` refuses a broken input (`tests/handoff/`, run on the 1.0 release build) |
 
 The `signoff` command is not wrapped or tested here. Where one of its items is
 open, `signoff/pending` says why.
