@@ -113,6 +113,9 @@ the ECO changed, 1.0 (release run of 149b72b) against 1.1 (release run of
    * - IR at 1.25 times over both levels, VDD / VSS (estimate)
      - 1.303% / 1.370%
      - 1.305% / 1.372%
+   * - the same with the SRAMs' Liberty power added (estimate)
+     - 1.824% / 1.964%
+     - 1.826% / 1.966%
 
 The sections below give the figures of the 1.0 release run. The ECO kept
 the outline, pins, budgets and supplies; where it changed a figure, the

@@ -115,7 +115,15 @@ Own checks and hand-off
   ps; inside the slice 298.4 ps of insertion and 46.0 ps of skew at SS;
   slice utilization 54.48%; SLVT share 9.91% (slice), 9.42% (top), 9.87%
   (all); IR at 1.25 times VDD 1.305% and VSS 1.372% over both levels, with
-  the SRAMs at the specification's figures (1.0: 1.303%, 1.370%).
+  the SRAMs at the specification's figures (1.0: 1.303%, 1.370%). After
+  the run, on the same build, the IR stage alone with the SRAMs' Liberty
+  power added (``make measure-ir MEASURE_SRAM_LIBERTY=1`` with the 1.1
+  settings of ``flow/eco/release.mk`` and ``MEASURE`` set to
+  ``build/measure-1.1-lib``, which held copies of the feed-point lists
+  ``sources_VDD.txt`` and ``sources_VSS.txt`` of ``build/measure-1.1``)
+  read the slice at VDD 0.424% and VSS 0.368%
+  and the top at VDD 1.402% and VSS 1.598%, so 1.826% and 1.966% over both
+  levels (1.0: 1.824%, 1.964%).
 - ``make eco-handoff`` (``build/handoff-1.1``): 38 files for the slice and
   56 for the top, each ``MANIFEST.txt`` opening with version 1.1.
 - ``make eco-handoff-records``, run afterwards on the same build, wrote

@@ -118,7 +118,7 @@ compares them): slice setup +26.9 / +169.1 / +230.6 ps, hold +10.5 / +7.0 / +4.0
 | clock slew at TT | 60 ps | slice 43.3 ps, top 37.6 ps | slice 42.9 ps, top 37.4 ps | sign-off, both levels |
 | data slew | 200 ps | slice 164 ps, top 171 ps at SS | slice 179 ps, top 176 ps | sign-off, both levels |
 | static IR drop at the power virus | slice 0.5%, top 1.9% | slice VDD 0.340%, VSS 0.295%; top VDD 1.131%, VSS 1.292% | slice 0.340%, 0.295%; top 1.130%, 1.290% | sign-off, both levels |
-| static IR drop at 1.25x the power virus, over both levels | 3% a rail | VDD 1.305%, VSS 1.372%, with the SRAMs at the specification's figures | VDD 1.303%, VSS 1.370%; with SRAM Liberty power 1.824%, 1.964% | `make eco-measure` (estimate) |
+| static IR drop at 1.25x the power virus, over both levels | 3% a rail | VDD 1.305%, VSS 1.372% with the SRAMs at the specification's figures; VDD 1.826%, VSS 1.966% with their Liberty power added (`make measure-ir MEASURE_SRAM_LIBERTY=1` on the release build, after the run) | VDD 1.303%, VSS 1.370%; with SRAM Liberty power 1.824%, 1.964% | `make eco-measure` (estimate) |
 | die area | slice 19,645 um2, top 125,125 um2 | 19,645 um2, 125,125 um2 (unchanged) | 19,645 um2, 125,125 um2 | sign-off goals, `frozen` |
 | router and DRC violations | 0 | 0 and 0 at the slice, 0 and 0 at the top | 0 at both levels | sign-off, both levels |
 
