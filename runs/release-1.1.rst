@@ -64,8 +64,8 @@ Sign-off
   order, outline, placement and clock tree beyond the listed exceptions.
   Its figures went into ``runs/signoff.csv`` (299a434).
 - 1.1 top, ``signoff run signoff/tournus_eco.toml --release -j 8`` from the
-  second clone at 299a434 (``build/signoff/release-top-1.1``), 12:32 to 12:56: **SIGNOFF PASS**,
-  31 passed (``record`` and ``lock`` among them); not applicable antenna,
+  second clone at 299a434 (``build/signoff/release-top-1.1``), 12:32 to
+  12:56: **SIGNOFF PASS**, 31 passed (``record`` and ``lock`` among them); not applicable antenna,
   rebuilt and faults.
 
 ===============================  ===============  ===============  ===============  ===============
@@ -91,7 +91,9 @@ The 1.0 columns are the release run of 149b72b (``runs/release-1.0.rst``)
 and, for setup and hold at each corner, the rebuilt 1.0 databases of
 ``runs/eco-1.1-slice.rst`` and ``runs/eco-1.1-top.rst``. Setup and hold at
 every mode and corner are within the ECO's goal of at most 5 ps below 1.0
-(the largest loss is 2.0 ps, the top's hold at SS), and ``goals`` passed at
+(the largest loss is under 3 ps: the top's setup in shift mode at FF,
++4,858 ps in 1.0 and +4,855.1 ps in 1.1; in ``func`` it is 2.0 ps, the
+top's hold at SS), and ``goals`` passed at
 both levels (worst setup and hold, die area, and at the top throughput and
 latencies).
 
