@@ -151,7 +151,15 @@ FF (0.77 V, 0 C) of the ASAP7 PDK, and modes are ``func``, ``shift`` and
    * - ``DESIGN.lef``
      - abstract with signal pins, supply pins and obstructions
    * - ``DESIGN_ss.lib``, ``_tt.lib``, ``_ff.lib``
-     - timing models, each written in a session that loaded that corner alone
+     - timing models, each written in a session that loaded that corner
+       alone. The top's do not time the register bus. Every register behind
+       it is clocked by ``axil_clk``, which is generated inside the block,
+       and the model writer writes no arc for such a register, so the bus
+       inputs, ``axil_rst_n``, the read data and responses, ``s_axil_aclk``
+       and ``scan_out[4]`` (chain 4 ends in the register block) have none.
+       ``s_axil_aresetn`` and the five bus readies and valids carry only the
+       arcs of the ``clk`` flag that gates them. The bus is timed from the
+       netlist, SPEF and SDC files.
    * - ``DESIGN.v``
      - final netlist, without supplies
    * - ``DESIGN.pg.v``
@@ -380,7 +388,11 @@ paths from the core-domain flag ``u_reset.register_block_ready`` to
 (multicycle 2), because the flag changes only at a ``clk`` edge that no
 ``axil_clk`` edge follows one cycle later. ``axil_rst_n`` is driven by the bus
 master from ``s_axil_aclk`` and is timed as a bus input against that clock,
-with the bus budget in every mode.
+with the bus budget in every mode. The path from ``rst_n`` through logic to
+``rpN_req_ready``, ``rpN_vdt_valid`` and ``fabN_cpl_ready`` is bounded to
+0.5 ns from pin to port in ``func``, with the input and output budgets
+counted (``constraints/tournus_eco.sdc``). It has no hold check, because the
+fall of ``rst_n`` relates to no edge of ``clk``.
 
 .. list-table:: Slice budgets, ps (``constraints/tournus_slice.sdc``)
    :header-rows: 1
@@ -424,16 +436,21 @@ Resets
      - action
    * - ``rst_n``
      - in
-     - core reset, active low. Assertion acts at once, release passes a
-       two-flop synchronizer on ``clk``. Resets the slices, caches, trackers,
-       miss server, sequencer and queue, counters and the divider, which
-       stops ``s_axil_aclk``. The register block follows for four
-       ``axil_clk`` cycles after the release.
+     - core reset, active low. Assertion acts at once on ``rpN_req_ready``,
+       ``rpN_vdt_valid`` and ``fabN_cpl_ready``, which fall within 0.5 ns of
+       the pin, and reaches the rest of the core through a two-flop
+       synchronizer on ``clk``, as the release does. Resets the slices,
+       caches, trackers, miss server, sequencer and queue, counters and the
+       divider, which stops ``s_axil_aclk``. The register block follows for
+       four ``axil_clk`` cycles after the release.
    * - ``axil_rst_n``
      - in
-     - register-bus reset, active low, driven from ``s_axil_aclk``. Assertion
-       acts at once, release is synchronized on ``axil_clk``. Resets only the
-       register block and the bus state.
+     - register-bus reset, active low, driven from ``s_axil_aclk``. Release is
+       synchronized on ``axil_clk``. Its assertion passes the synchronizer
+       too: the bus outputs are 0 at the third rising edge of ``s_axil_aclk``
+       after it falls, and a transaction taken at the first two edges may be
+       performed or not and gets no response. Resets only the register block
+       and the bus state.
    * - ``s_axil_aresetn``
      - out
      - reset for the bus master, low while either reset is held and through
@@ -458,8 +475,7 @@ unknown values, so the bring-up order is:
 ``axil_rst_n`` alone keeps the tables, caches, queue, running command,
 counters and BIST state. It clears ``CMD_ARG``, ``CMD_DATA``, ``ERR_INJECT``, a
 pending bus response and a slice register access not yet sent. The bus
-outputs are 0 by the third rising edge of ``s_axil_aclk`` after
-``axil_rst_n`` falls, and within four ``clk`` cycles after ``rst_n`` falls.
+outputs are also 0 within four ``clk`` cycles after ``rst_n`` falls.
 
 Supplies and IR drop
 --------------------
@@ -601,7 +617,9 @@ first. The longest engine, on the 2048-word context stores, takes about
      - directory, context store 0, context store 1
 
 When every engine has finished, the pass bits are set, every table and bank is
-zero, every context cache is empty and traffic resumes. A BIST request while
+zero, and an invalidate-all empties every context cache. BIST ends, and
+traffic resumes, when that invalidate-all is acknowledged, which waits for the
+completions of coherent writes granted before the request. A BIST request while
 BIST is requested or running is ignored. A command queued meanwhile waits and
 runs after BIST, and a slice register access waits until BIST has ended.
 

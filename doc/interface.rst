@@ -143,7 +143,8 @@ Request and verdict
 -------------------
 
 A request is accepted at a rising edge of ``clk`` where ``rpN_req_valid`` and
-``rpN_req_ready`` are both 1. ``rpN_req_ready`` comes from a register. The
+``rpN_req_ready`` are both 1. ``rpN_req_ready`` comes from a register and is
+gated by ``rst_n`` (see Resets). The
 controller may present a request whether ready is high or not, and may change
 or withdraw it while ready is low.
 
@@ -300,13 +301,17 @@ Both tables are protected by a SECDED code (6 check bits on the directory, 7
 on the contexts) that corrects one bit and detects two. A corrected error is
 counted in ``ECC_COUNT`` and the corrected value is used; the stored word is
 not rewritten. An uncorrectable error is counted and gives the cause context
-error. After power-up the tables hold unknown values. BIST leaves every entry
-of both tables zero with correct check bits, which reads as not valid.
+error. A miss, MOVE or SET reads the context only when its directory entry
+passes these checks. After power-up the tables hold unknown values. BIST
+leaves every entry of both tables zero with correct check bits, which reads as
+not valid.
 
 Each slice caches contexts in ``CACHE_ENTRIES`` fully associative entries
-(48), replaced round robin. Streams without a usable context are cached too,
-with their cause (5 or 6), so a faulted stream is not looked up again until
-its entry is replaced or invalidated.
+(48), replaced round robin. Each fill takes the entry after the previous
+fill's, from entry 0 after ``rst_n``, whether or not an entry is empty.
+Streams without a usable context are cached too, with their cause (5 or 6), so
+a faulted stream is not looked up again until its entry is replaced or
+invalidated.
 
 Context changes
 ---------------
@@ -362,12 +367,13 @@ nothing, broadcasts nothing and ends with an error status. Otherwise it writes
 the context back with the new domain and the epoch plus one (modulo 256), and
 broadcasts an invalidation of the stream with the old epoch.
 
-SET applies the directory and range checks. If they fail it ends with an error
-and writes nothing. Otherwise it writes ``{valid, domain, epoch + 1}``, where
-the epoch is the old context's. When the old context has an uncorrectable
-error, the new epoch is 0 and the command broadcasts invalidate-all in place
-of the stream's invalidation, because the old epoch is unknown. Otherwise it
-broadcasts an invalidation of the stream with the old epoch.
+SET applies the directory entry's ECC, valid and range checks. If they fail it
+ends with an error and writes and broadcasts nothing. Otherwise it writes
+``{valid, domain, epoch + 1}``, where the epoch is the old context's. When the
+old context has an uncorrectable error, the new epoch is 0 and the command
+broadcasts invalidate-all in place of the stream's invalidation, because the
+old epoch is unknown. Otherwise it broadcasts an invalidation of the stream
+with the old epoch.
 
 INVALIDATE_ALL and WRITE_DIR broadcast invalidate-all. It is acknowledged by a
 slice once no coherent write that took its context before the invalidation is
@@ -464,8 +470,8 @@ no ready depends on a valid in the same cycle. While the block is idle,
 ``awready``, ``wready`` and ``arready`` are 1. A beat is taken at an edge
 where its valid and ready are both 1. After the first beat of a transaction
 is taken, a ready stays 1 only on the write channel that still lacks its
-half of a write, and the readies rise again once every response of the
-transaction has been taken. A write is performed once its address and data
+half of a write, and the readies are 1 again from the edge after the one that
+takes the last response. A write is performed once its address and data
 have both been taken. When a write and a read are taken at the same edge, the
 write is performed first, so the read returns the written value. A write
 counts as taken at the edge that takes the later of its address and data, and
@@ -494,7 +500,8 @@ with OKAY.
    * - 0x0008
      - ``STATUS``
      - RO
-     - 0 sequencer busy, 3:1 queue level, 8 BIST running, 9 BIST done, 10 BIST passed
+     - 0 sequencer busy, 3:1 queue level, 8 BIST requested or running, 9 BIST done, 10 BIST passed
+       (9 and 10 hold the last BIST's result until the next request or ``rst_n``)
    * - 0x000C
      - ``BIST_PASS``
      - RO
@@ -514,7 +521,7 @@ with OKAY.
    * - 0x001C
      - ``SEQ_RESULT``
      - RO
-     - 7:0 commands ended (wraps), 10:8 operation of the last, 14:12 its status, 17:16 ECC status of its read
+     - 7:0 commands ended (wraps), 10:8 operation of the last, 14:12 its status, 17:16 ECC status of its reads, the worse of the directory entry and the context
    * - 0x0020
      - ``SEQ_RDATA``
      - RO
@@ -522,7 +529,7 @@ with OKAY.
    * - 0x0024
      - ``INV_LATENCY``
      - RO
-     - 7:0 cycles of the last broadcast, 15:8 largest since reset or clear
+     - 7:0 cycles of the last broadcast, 15:8 largest since reset or clear, both saturating
    * - 0x0028
      - ``ECC_COUNT``
      - RO
@@ -540,24 +547,31 @@ with OKAY.
      - see below
      - w 0 to 6 (1.0: 0 to 5), forwarded to slice N over the spine
 
+Bits outside the listed fields read zero.
+
 Sequencer status codes (``SEQ_RESULT`` bits 14:12): 0 done, 1 directory entry
-not valid, 2 index out of range, 3 context not valid (MOVE), 4 uncorrectable
-error. READ_DIR and READ_CONTEXT always end with status 0. An uncorrectable
-word shows only as ECC status 2, and ``SEQ_RDATA`` then holds the decoder's
-output. ECC status (bits 17:16): 0 clean, 1 corrected, 2
-uncorrectable. In a codeword the data bits come first (bit 0 up), then the
-check bits, so ``ERR_INJECT`` bit 38 is the last check bit of a context.
-The two flips form one mask on the codeword, so when both select one bit it is
-flipped once, and a bit number beyond the codeword (31 for the directory, 38
-for a context) flips nothing. The whole register reads zero after the table
-write that used it, and a command that writes no table leaves it set.
+not valid, 2 device and function at or beyond the count, or index at 4096 or
+above, 3 context not valid (MOVE), 4 uncorrectable error. READ_DIR and
+READ_CONTEXT always end with status 0. An uncorrectable word shows only as ECC
+status 2, and ``SEQ_RDATA`` then holds the decoder's output. ECC status (bits
+17:16): 0 clean, 1 corrected, 2 uncorrectable. In a codeword the data bits
+come first (bit 0 up), then the check bits, so ``ERR_INJECT`` bit 38 is the
+last check bit of a context. The two flips form one mask on the codeword, so
+when both select one bit it is flipped once, and a bit number above the
+codeword's last bit (31 for the directory, 38 for a context) flips nothing.
+The whole register reads zero after the table write that used it, and a
+command that writes no table leaves it set.
 
 ``CONTROL`` bit 1 clears ``ECC_COUNT``, ``CPL_UNKNOWN`` and bits 15:8 of
-``INV_LATENCY``. Bits 7:0 keep the last figure, and an event in the cycle of
-the clear is counted after it. ``STATUS`` bits 3:1 count the commands waiting
-in the queue, not the one that runs. Every table read counts in
-``ECC_COUNT``, whether by a miss, a command or a read-back, so a miss with an
-error in both its directory entry and its context counts twice.
+``INV_LATENCY``. Bits 7:0 keep the last figure. A clear removes every unknown
+completion taken three or more cycles before the edge that takes the
+``CONTROL`` write, and every ECC error of a command or miss that ended before
+that edge. It keeps every event whose completion, ``CMD_OP`` write or request
+was taken after the write's response. Others may be cleared or counted.
+``STATUS`` bits 3:1 count the commands waiting in the queue, not the one that
+runs. Every table read counts in ``ECC_COUNT``, whether by a miss, a command
+or a read-back, so a miss with a corrected directory entry and an error in its
+context counts twice.
 
 The slice registers are reached through the register block. The response of
 such an access is returned once the slice has answered.
@@ -627,29 +641,39 @@ BIST
 ----
 
 Writing 1 to ``CONTROL`` bit 0 requests BIST of all 19 memories. The request
-holds off every root port (ready low), new misses and the sequencer queue. BIST
-starts once the sequencer, the miss server and every slice pipeline are idle.
-Each memory runs March C- on its own engine. When every engine has finished,
-the pass bits are set, every table and bank is left zero, every cache is
-emptied, and traffic resumes. A command that would start while BIST runs
-waits; a command is never refused for BIST. A slice register access waits
-from a BIST request until BIST has ended, and a BIST request while BIST is
-requested or running is ignored. The invalidate-all that ends BIST updates
-``INV_LATENCY`` but not ``SEQ_RESULT``.
+holds off every root port (ready low), new misses and the sequencer queue.
+Ready is 0 from the seventh rising edge of ``clk`` after the one that takes
+the ``CONTROL`` write. BIST starts once the sequencer, the miss server and
+every slice pipeline are idle. Each memory runs March C- on its own engine.
+When every engine has finished, the pass bits are set, every table and bank is
+left zero, and an invalidate-all empties every cache. BIST ends, and traffic
+resumes, when the invalidate-all that ends it is acknowledged, which waits for
+the completions of coherent writes granted before the request. The staging
+registers keep their contents. ``ERR_INJECT`` is neither used nor cleared by
+BIST. A command that would start while BIST runs waits; a command is never
+refused for BIST. A slice register access waits from a BIST request until BIST
+has ended, and a BIST request while BIST is requested or running is ignored.
+The invalidate-all that ends BIST updates ``INV_LATENCY`` but not
+``SEQ_RESULT``.
 
 Resets
 ------
 
 ``rst_n`` resets the whole core domain: slices, context caches, trackers, the
 miss server, the sequencer and its queue, counters, and the divider, which
-stops ``s_axil_aclk`` while the reset is held. The register block is then held
-in reset for four ``axil_clk`` cycles after the core leaves reset. The memory
-contents are kept.
+stops ``s_axil_aclk`` while the reset is held. The last rising edge of
+``s_axil_aclk`` comes at the latest five ``clk`` cycles after ``rst_n`` falls.
+The register block is then held in reset for four ``axil_clk`` cycles after
+the core leaves reset. After ``rst_n`` every register reads zero except ``ID``
+and ``SLICE_STATUS`` bit 8. The memory contents are kept.
 
 ``axil_rst_n`` belongs to the register bus. The bus master drives it from
 ``s_axil_aclk``, so it is timed as a bus input against that clock at its pin,
 with the bus inputs' budget in every mode. Its release is synchronized on
-``axil_clk`` inside, and its assertion takes effect without a clock.
+``axil_clk`` inside. Its assertion passes the synchronizer too: the bus
+outputs are 0 at the third rising edge of ``s_axil_aclk`` after it falls, and
+a transaction taken at the first two edges may be performed or not and gets no
+response.
 
 ``axil_rst_n`` alone resets only the register block and the bus state:
 ``CMD_ARG``, ``CMD_DATA``, ``ERR_INJECT``, a pending response and a pending
@@ -661,14 +685,21 @@ response is dropped.
 ``s_axil_aresetn`` is low while either reset is held and during the register
 block's reset cycles, and rises with a rising edge of ``s_axil_aclk``. The
 bus master must be reset by it. While it is low, every AXI4-Lite ready and
-valid output is 0. The bus outputs follow a reset through its synchronizer:
-they are 0 at the latest four ``clk`` cycles after ``rst_n`` falls, and at the
-third rising edge of ``s_axil_aclk`` after ``axil_rst_n`` falls. Before
-``rst_n`` has been low that long after power-up, they are not defined.
+valid output is 0. The bus outputs follow ``rst_n`` through its
+synchronizer, and are 0 at the latest four ``clk`` cycles after it falls.
+Before ``rst_n`` has been low that long after power-up, they are not defined.
 
-No port accepts a transfer while the logic behind it is in reset:
-``rpN_req_ready`` and ``fabN_cpl_ready`` are 0 while the core is in reset and
-rise at the earliest in the second cycle after ``rst_n`` rises. A request or
+No port accepts a transfer while the logic behind it is in reset. The
+assertion of ``rst_n`` reaches ``rpN_req_ready``, ``rpN_vdt_valid`` and
+``fabN_cpl_ready`` from the pin through logic alone, so they are 0 at every
+edge at which ``rst_n`` is low. They stay 0 until the release has passed the
+synchronizer and the logic behind them has taken its reset. The readies rise
+at the earliest in the second cycle after ``rst_n`` rises, and no verdict of a
+request accepted before ``rst_n`` fell leaves after it rises. Each of these
+outputs falls at most 0.5 ns after ``rst_n`` falls at its pin, so an edge at
+least 0.5 ns plus the port's output budget after the fall (0.95 ns for a root
+port, 1.05 ns for a fabric port) sees it 0. A transfer at an edge closer to
+the fall may still be taken, and is then lost with the reset. A request or
 completion presented in the first cycle in which ready is 1 is accepted, and
 an AXI4-Lite transaction presented in the first cycle after ``s_axil_aresetn``
 rises is accepted.
@@ -690,7 +721,8 @@ of a top root port without the index. Every output is driven by a register.
    * - ``clk``, ``rst_n``
      - in
      - 1, 1
-     - core clock, synchronized core reset from the top
+     - core clock, synchronized core reset from the top (every output is 0 from
+       the third rising edge at which ``rst_n`` is low)
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, out
      - 1, 1, 1
