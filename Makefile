@@ -22,7 +22,7 @@ SIGNOFF_SLICE_ECO = signoff/tournus_slice_eco.toml
 
 help:
 	@echo "targets: model bench mutants early ci slice-final slice-views top-final top-views handoff signoff scan-check xprop measure"
-	@echo "1.1: eco-slice eco-top eco-top-views eco-checks eco-handoff signoff; 1.0 alone: signoff-1.0"
+	@echo "1.2: eco-slice eco-top eco-top-views eco-checks eco-handoff signoff; 1.0 alone: signoff-1.0"
 
 # protocol models, outside ci
 model:
@@ -42,12 +42,12 @@ early: slice-place top-netlist
 	signoff run $(SIGNOFF_SLICE) --early $(SLICE_RESULTS)/3_place.odb --out build/signoff/early-slice
 	signoff run $(SIGNOFF_TOP) --early $(TOP_NETLIST) --out build/signoff/early-top
 
-# Version 1.1: every level of 1.0 from the sources to GDS, the ECO on both,
-# the whole sign-off run of each 1.1 level with its record, the project's own
-# checks on the 1.1 layouts and the 1.1 hand-off. Steps that read nothing of
+# Version 1.2: every level of 1.0 from the sources to GDS, the ECO on both,
+# the whole sign-off run of each 1.2 level with its record, the project's own
+# checks on the 1.2 layouts and the 1.2 hand-off. Steps that read nothing of
 # each other run side by side, each ORFS run with its pinned thread count:
 # the 1.0 top beside the slice's ECO, which reads only the 1.0 slice; the
-# slice's sign-off beside the top's ECO, which reads only the slice's 1.1
+# slice's sign-off beside the top's ECO, which reads only the slice's 1.2
 # views and GDS; the top's sign-off, which starts after both since its
 # levels check reads the slice's run, beside the own checks that read only
 # the layouts (scan, X-propagation, power-virus activity). The flat timing
@@ -81,8 +81,8 @@ signoff:
 	echo "make signoff: slice $$slice, the rest $$rest (0 is a pass)"; \
 	test $$slice -eq 0 -a $$rest -eq 0
 
-# the 1.1 top's whole sign-off run, the own checks on the 1.1 layouts and the
-# 1.1 hand-off, once both levels' ECO and the slice's run are done
+# the 1.2 top's whole sign-off run, the own checks on the 1.2 layouts and the
+# 1.2 hand-off, once both levels' ECO and the slice's run are done
 .PHONY: eco-signoff-top
 eco-signoff-top:
 	mkdir -p $(dir $(ECO_TOP_RUN))
@@ -129,10 +129,11 @@ ci:
 
 .PHONY: ci-function ci-function-eco ci-slice ci-top
 ci-function:
+	tests/handoff/check_view_bad_input.sh
 	signoff run $(SIGNOFF_TOP) --only lock,design,bench,mutants,coverage --out build/signoff/ci-top -j 6
 	signoff run $(SIGNOFF_SLICE) --only lock,design,bench --out build/signoff/ci-slice -j 2
 
-# the same checks on the 1.1 sources, patched in build/eco/src
+# the same checks on the 1.2 sources, patched in build/eco/src
 ci-function-eco: eco-sources
 	signoff run signoff/tournus_eco.toml --only lock,design,bench,mutants,coverage --out build/signoff/eco-function-top -j 6
 	signoff run signoff/tournus_slice_eco.toml --only lock,design,bench --out build/signoff/eco-function-slice -j 2

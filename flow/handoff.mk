@@ -21,7 +21,13 @@ HANDOFF_SLICE_RESULTS ?= $(SLICE_RESULTS)
 HANDOFF_SLICE_VIEWS ?= $(SLICE_VIEWS)
 HANDOFF_TOP_RESULTS ?= $(TOP_RESULTS)
 HANDOFF_TOP_VIEWS ?= $(TOP_VIEWS)
+# write_timing_model writes no arc for a register on a clock generated inside
+# the block, so the top's views leave the register bus (axil_clk) untimed, and
+# scan_out[4] too, since chain 4 ends in the register block. Those pins are
+# timed from the netlist, SPEF and SDC.
+HANDOFF_TOP_UNTIMED = s_axil_* axil_rst_n scan_out[4]
 HANDOFF_TOP_SETTINGS ?= SLICE_VIEWS=$(abspath $(HANDOFF_SLICE_VIEWS))
+HANDOFF_TOP_SDC ?= constraints/tournus.sdc
 HANDOFF_SLICE_MAKE ?= slice-final
 HANDOFF_SLICE_VIEWS_MAKE ?= slice-views
 HANDOFF_TOP_MAKE ?= top-final
@@ -64,7 +70,7 @@ define handoff_inputs
 endef
 
 # layout, abstract, Liberty and SPEF a corner, netlists:
-# $(call handoff_views,DESIGN,RESULTS,VIEWS,SUPPLY LAYER)
+# $(call handoff_views,DESIGN,RESULTS,VIEWS,SUPPLY LAYER,UNTIMED PINS)
 define handoff_views
 	rm -rf $(HANDOFF)/$(1) $(HANDOFF_WORK)/$(1) $(HANDOFF_WORK)/$(1).sources
 	mkdir -p $(HANDOFF)/$(1) $(HANDOFF_WORK)/$(1)
@@ -76,7 +82,7 @@ define handoff_views
 		IFS=: read corner view run <<< "$$names"; \
 		$(call handoff_take,$(3)/$(1)_$$view.lib,$(1),$(1)_$$corner.lib) || exit 1; \
 		python3 flow/handoff/check_view.py lib $(HANDOFF)/$(1)/$(1)_$$corner.lib --design $(1) --corner $$corner \
-			|| exit 1; \
+			$(foreach pattern,$(5),--untimed '$(pattern)') || exit 1; \
 		$(call handoff_take,$(3)/$(1)_$$view.spef,$(1),$(1)_$$corner.spef) || exit 1; \
 	done
 	$(call handoff_take,$(2)/6_final.v,$(1),$(1).v)
@@ -172,12 +178,12 @@ handoff-top:
 		top >= 4 * slice or sys.exit(f"handoff: {sys.argv[1]} draws {top:.1f} mW, less than four slices of " \
 			f"{sys.argv[2]} ({4 * slice:.1f} mW), so its IR run carried no slice current")' \
 		$(HANDOFF_TOP_RUN) $(HANDOFF_SLICE_RUN)
-	$(call handoff_views,tournus,$(HANDOFF_TOP_RESULTS),$(HANDOFF_TOP_VIEWS),M9)
+	$(call handoff_views,tournus,$(HANDOFF_TOP_RESULTS),$(HANDOFF_TOP_VIEWS),M9,$(HANDOFF_TOP_UNTIMED))
 	python3 flow/handoff/check_view.py gds $(HANDOFF)/tournus/tournus.gds --design tournus \
 		--block tournus_slice=$(HANDOFF_SLICE_VIEWS)/tournus_slice.lef
 	$(call handoff_ir,tournus,$(HANDOFF_TOP_RUN))
 	$(call handoff_timing,tournus,$(HANDOFF_TOP_RUN))
-	$(call handoff_sdc,tournus,$(HANDOFF_TOP_RESULTS),$(TOP_CONFIG),constraints/tournus.sdc,$(HANDOFF_TOP_SETTINGS))
+	$(call handoff_sdc,tournus,$(HANDOFF_TOP_RESULTS),$(TOP_CONFIG),$(HANDOFF_TOP_SDC),$(HANDOFF_TOP_SETTINGS))
 	for mode in $(HANDOFF_MODES); do \
 		for corner in SS FF; do \
 			$(call handoff_take,$(HANDOFF_MEASURE)/timing_flat_$${mode}_$$corner.txt,tournus,timing/flat/$${mode}_$$corner.txt) \
@@ -217,5 +223,6 @@ handoff-records:
 
 # the record scripts on broken inputs, each caught
 handoff-selftest:
+	tests/handoff/check_view_bad_input.sh
 	tests/handoff/pin_map_bad_input.sh
 	tests/handoff/timing_excerpt_bad_input.sh $(HANDOFF_SLICE_RUN)
