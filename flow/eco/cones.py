@@ -142,6 +142,14 @@ class Level:
             raise PatchError(f"{self.path}: net {net} has no driver")
         return driver
 
+    def rename(self, key, name):
+        """gives a register the key of another"""
+        self.keys[name] = self.keys.pop(key)
+        self.points = {((name if point[0] == key else point[0]), point[1]): net for point, net in self.points.items()}
+        for net, driver in self.drivers.items():
+            if driver[0] == "boundary" and driver[1] == key:
+                self.drivers[net] = ("boundary", name, driver[2])
+
     def boundary_inputs(self):
         return {driver[1:] if driver[0] == "boundary" else ("", driver[1])
                 for driver in self.drivers.values() if driver[0] in ("boundary", "port")}
@@ -320,6 +328,27 @@ def prove(old, new, points, models, work):
     return proven
 
 
+def match_merged(old, new):
+    """Synthesis keeps one register of a group of equal ones, and which one
+    it keeps can differ between the netlists. A register that only the old
+    netlist has takes the place of the one register that only the new
+    netlist has with the same cell and the same name apart from its indices,
+    so that the layout keeps its register. The comparison that follows
+    judges the pair like any other."""
+    missing = [key for key in old.keys if key not in new.keys and SEQUENTIAL.match(old.keys[key].master)]
+    extra = [key for key in new.keys if key not in old.keys and SEQUENTIAL.match(new.keys[key].master)]
+    renamed = []
+    for key in missing:
+        shape = re.sub(r"\[\d+\]", "[]", key)
+        candidates = [other for other in extra
+                      if re.sub(r"\[\d+\]", "[]", other) == shape and new.keys[other].master == old.keys[key].master]
+        if len(candidates) == 1:
+            extra.remove(candidates[0])
+            new.rename(candidates[0], key)
+            renamed.append((candidates[0], key))
+    return renamed
+
+
 def changed_points(old, new, width, seed, models, work):
     """points whose function differs. Where the logic behind a point has the
     same structure in both netlists, it is equal. Elsewhere both netlists
@@ -362,6 +391,12 @@ def changed_points(old, new, width, seed, models, work):
     print(f"cones: {len(differing)} points differ in simulation, {len(proven)} of the rest proven equal, "
           f"{len(unproven)} unproven and taken as changed")
     return sorted(differing + unproven), len(common)
+
+
+def outputs_of(level):
+    """the output port bits of a level"""
+    module = level.module
+    return {bit for port, direction in module.ports.items() if direction == "output" for bit in module.bits(port)}
 
 
 def cone(level, roots):
@@ -417,11 +452,18 @@ def main():
     old = Level(arguments.old, arguments.top, CELL_PORTS, os.path.join(arguments.work, "old"))
     new = Level(arguments.new, arguments.top, CELL_PORTS, os.path.join(arguments.work, "new"))
 
+    renamed = match_merged(old, new)
+    for key, name in renamed:
+        print(f"cones: register {key} of the new netlist stands for {name} of the old one")
     changed, compared = changed_points(old, new, arguments.words, arguments.seed, arguments.models, arguments.work)
     added = sorted(key for key in new.keys if key not in old.keys)
     for key, pin in changed:
-        if key == "" or not SEQUENTIAL.match(new.keys[key].master) or pin != "D":
-            raise PatchError(f"changed point {key or 'port'} {pin}: only a register's D input can be patched")
+        if key == "":
+            if pin not in outputs_of(new):
+                raise PatchError(f"changed point port {pin}: only a register's D input or an output port can be patched")
+            continue
+        if not SEQUENTIAL.match(new.keys[key].master) or pin != "D":
+            raise PatchError(f"changed point {key} {pin}: only a register's D input or an output port can be patched")
     for key in added:
         master = new.keys[key].master
         if not re.match(r"^DFFHQNx\d+_ASAP7_75t_[A-Z]+$", master):
@@ -453,6 +495,7 @@ def main():
     lines = ["# written by flow/eco/cones.py from", f"#   {arguments.old}", f"#   {arguments.new}",
              f"# {compared} points compared, {len(changed)} changed, {len(added)} registers added, "
              f"{len(cells)} cells in their cones"]
+    lines += [f"# register {key} of the new netlist stands for {name}" for key, name in renamed]
     lines.append("set eco_flops {")
     for key in added:
         instance = new.keys[key]
@@ -476,7 +519,13 @@ def main():
     lines.append("}")
     lines.append("set eco_points {")
     for key, pin in changed:
-        lines.append(f"  {{{tcl_quote(key)} {pin} {{{net_reference(new.points[(key, pin)])}}}}}")
+        if key != "":
+            lines.append(f"  {{{tcl_quote(key)} {pin} {{{net_reference(new.points[(key, pin)])}}}}}")
+    lines.append("}")
+    lines.append("set eco_ports {")
+    for key, pin in changed:
+        if key == "":
+            lines.append(f"  {{{tcl_quote(pin)} {{{net_reference(new.points[(key, pin)])}}}}}")
     lines.append("}")
     with open(arguments.out, "w") as out:
         out.write("\n".join(lines) + "\n")

@@ -151,6 +151,30 @@ foreach point $eco_points {
     lappend swept [$old_net getName]
     puts $record "rewired\t[[find_inst $key] getName]\t$pin"
 }
+
+# a changed output port keeps its port buffer, whose input takes the new cone
+foreach port_point $eco_ports {
+    lassign $port_point name reference
+    set port [$block findBTerm $name]
+    if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+        error "functional_eco: the layout has no connected port $name"
+    }
+    set buffer NULL
+    foreach iterm [[$port getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set buffer [$iterm getInst]
+        }
+    }
+    if {$buffer eq "NULL" || ![string match BUF* [[$buffer getMaster] getName]]} {
+        error "functional_eco: port $name is not driven by a buffer"
+    }
+    set iterm [$buffer findITerm A]
+    set old_net [$iterm getNet]
+    $iterm disconnect
+    $iterm connect [reference_net $reference]
+    lappend swept [$old_net getName]
+    puts $record "rewired\t[$buffer getName]\tA"
+}
 set removed 0
 while {[llength $swept]} {
     set net [$block findNet [lindex $swept 0]]
