@@ -205,7 +205,9 @@ permission.
 ``vdt_window`` is the deciding window for causes 0 and 2, and 0 otherwise.
 ``vdt_domain`` is the context's domain for causes 0, 1 and 2, and 0 otherwise.
 ``vdt_tracked`` is 1 only with a grant of a coherent write. While
-``rpN_vdt_valid`` is 0, every other verdict output is 0.
+``rpN_vdt_valid`` is 0, every other verdict output is 0, except at the first
+five edges after ``rst_n`` falls, where they may still hold the fields of a
+verdict.
 
 Windows
 -------

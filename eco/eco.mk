@@ -1,8 +1,8 @@
-# version 1.1: the tagged sources with the ECO patch applied, in a copy under
+# version 1.2: the tagged sources with the ECO patch applied, in a copy under
 # build/eco/src. The copy is patched in a stage folder first and then
 # synchronized file by file, so that a change of the testbench alone leaves
 # the RTL files that a running synthesis reads untouched.
-ECO_PATCH = eco/tournus-1.1.patch
+ECO_PATCH = eco/tournus-1.2.patch
 ECO_SRC = build/eco/src
 ECO_STAGE = $(ECO_SRC)/.stage
 ECO_STAMP = $(ECO_SRC)/.patched

@@ -14,15 +14,15 @@ gds = "$top_work/results/asap7/tournus/eco/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/tournus.sdc"]
+sdc = ["constraints/tournus.sdc", "constraints/tournus_eco.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/tournus.sdc"]
+sdc = ["constraints/tournus.sdc", "constraints/tournus_eco.sdc"]
 
 [[mode]]
 name = "capture"
-sdc = ["constraints/tournus.sdc"]
+sdc = ["constraints/tournus.sdc", "constraints/tournus_eco.sdc"]
 
 [[macro]]
 name = "fakeram_256x128"
@@ -69,8 +69,8 @@ workload = "test=workload"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
 
-# version 1.1 is a functional ECO on the final 1.0 top
-# (flow/eco/functional.mk), against the slice's 1.1 views
+# version 1.2 is a functional ECO on the final 1.0 top
+# (flow/eco/functional.mk), against the slice's 1.2 views
 [frozen]
 start = "$top_work/results/asap7/tournus/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]

@@ -72,7 +72,7 @@ output_pct = [0.0, 20.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
-# version 1.1 is a functional ECO on the final 1.0 slice
+# version 1.2 is a functional ECO on the final 1.0 slice
 # (flow/eco/functional.mk): the 1.0 cells stay in place and the tree
 # changes only by the count's registers
 [frozen]

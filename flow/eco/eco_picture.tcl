@@ -1,4 +1,4 @@
-# the slice's 1.1 layout with the cells that the ECO added highlighted
+# a layout of the ECO with the cells that the ECO added highlighted
 #   PICTURE_ODB=... PICTURE_CELLS=... PICTURE_OUT=....png openroad -gui -no_init -exit eco_picture.tcl
 read_db $::env(PICTURE_ODB)
 

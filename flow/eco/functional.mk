@@ -1,7 +1,7 @@
-# version 1.1 as a functional ECO on the final 1.0 databases: the patched RTL
+# version 1.2 as a functional ECO on the final 1.0 databases: the patched RTL
 # is synthesized on its own, its changed cones go into the 1.0 layout, and
 # only they are placed and routed. The slice comes first; the top's ECO reads
-# the slice's 1.1 views and GDS. The project's Makefile includes this file
+# the slice's 1.2 views and GDS. The project's Makefile includes this file
 # after flow/slice.mk, flow/top.mk and eco/eco.mk.
 ifeq ($(origin orfs),undefined)
 include flow/common/orfs.mk
@@ -15,7 +15,7 @@ ECO_WORK = build/eco
 ECO_CELL_MODELS = $(ASAP7_LIBERTY_MODELS) tests/scan/asap7_models.v
 ECO_SCRIPTS = flow/eco/functional_eco.tcl flow/eco/repair_eco.tcl flow/eco/eco_common.tcl flow/eco/cones.py
 
-# patched sources, as the 1.1 design descriptions list them: $(call
+# patched sources, as the 1.2 design descriptions list them: $(call
 # eco_files,JSON,LEVEL) gives the level's files and the common ones,
 # $(call eco_level_files,JSON,LEVEL) the level's alone
 eco_files = $(shell python3 -c 'import json, sys; print(" ".join("$(CURDIR)/" + name for name in json.load(open(sys.argv[1]))["files"] if "/$(2)/" in name or "/common/" in name))' $(1))
@@ -111,14 +111,29 @@ $(ECO_SLICE_LIB): $(ECO_SLICE_FINAL)
 	cmp $(ECO_SLICE_VIEWS)/tournus_slice.lef $(SLICE_VIEWS)/tournus_slice.lef
 	touch $@
 
-# top, against the slice's 1.1 views and GDS
+# top, against the slice's 1.2 views and GDS
 ECO_TOP_SYNTH = $(ECO_WORK)/synth_top
 ECO_TOP_NETLIST = $(ECO_TOP_SYNTH)/results/asap7/tournus/base/1_2_yosys.v
 ECO_TOP_PATCH = $(ECO_WORK)/cones_top/patch.tcl
 ECO_TOP_RESULTS = $(TOP_WORK)/results/asap7/tournus/eco
 ECO_TOP_FINAL = $(ECO_TOP_RESULTS)/6_final.odb
 ECO_TOP_VIEWS = $(ECO_TOP_RESULTS)/../eco_views
-ECO_TOP_SETTINGS = SLICE_VIEWS=$(abspath $(ECO_SLICE_VIEWS)) SLICE_GDS=$(abspath $(ECO_SLICE_RESULTS))/6_final.gds
+ECO_TOP_SETTINGS = SLICE_VIEWS=$(abspath $(ECO_SLICE_VIEWS)) SLICE_GDS=$(abspath $(ECO_SLICE_RESULTS))/6_final.gds \
+	TOP_SDC=$(abspath $(ECO_TOP_SDC)) $(ECO_TOP_REPAIR)
+
+# The repair keeps every 1.0 cell as it is and holds the new paths to 50 ps
+# of setup slack, the ECO's goal, since the reset gates sit in 1.0 paths to
+# the completion readies.
+ECO_TOP_REPAIR = ECO_SETUP_MARGIN=50 ECO_KEEP_CELLS=1
+
+# The ECO's constraints are those of 1.0 and constraints/tournus_eco.sdc,
+# which ORFS reads as one file.
+ECO_TOP_CONSTRAINTS = constraints/tournus.sdc constraints/tournus_eco.sdc
+ECO_TOP_SDC = $(ECO_WORK)/tournus_eco.sdc
+
+$(ECO_TOP_SDC): $(ECO_TOP_CONSTRAINTS)
+	mkdir -p $(dir $@)
+	cat $^ > $@
 
 .PHONY: eco-top eco-top-synth eco-top-patch eco-top-edit eco-top-final eco-top-views
 
@@ -148,7 +163,7 @@ $(ECO_TOP_PATCH): $(ECO_TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v flow/eco/cones.p
 eco-top-edit: eco-top-patch eco-slice-views
 	$(MAKE) --no-print-directory $(ECO_TOP_RESULTS)/7_3_repaired.odb
 
-$(ECO_TOP_RESULTS)/7_3_repaired.odb: $(TOP_RESULTS)/6_final.odb $(ECO_TOP_PATCH) $(ECO_SCRIPTS) $(ECO_SLICE_LIB)
+$(ECO_TOP_RESULTS)/7_3_repaired.odb: $(TOP_RESULTS)/6_final.odb $(ECO_TOP_PATCH) $(ECO_SCRIPTS) $(ECO_SLICE_LIB) $(ECO_TOP_SDC)
 	$(call eco_stages,$(TOP_CONFIG),$(TOP_WORK),$<,$(ECO_TOP_RESULTS),$(ECO_TOP_PATCH),$(ECO_TOP_SETTINGS))
 
 eco-top-final: eco-top-edit
@@ -156,10 +171,10 @@ eco-top-final: eco-top-edit
 
 $(ECO_TOP_FINAL): $(ECO_TOP_RESULTS)/7_3_repaired.odb
 	cp $< $(ECO_TOP_RESULTS)/6_1_fill.odb
-	cp $(TOP_RESULTS)/6_1_fill.sdc $(ECO_TOP_RESULTS)/6_1_fill.sdc
+	cp $(ECO_TOP_SDC) $(ECO_TOP_RESULTS)/6_1_fill.sdc
 	$(call orfs_eco,$(TOP_CONFIG),$(TOP_WORK),do-6_report do-gds $(ECO_TOP_SETTINGS))
 
-# the whole chip's views of 1.1, for the hand-off
+# the whole chip's views of 1.2, for the hand-off
 eco-top-views: eco-top-final
 	mkdir -p $(ECO_TOP_VIEWS)
 	for corner in slow fast typ; do \
@@ -168,11 +183,17 @@ eco-top-views: eco-top-final
 			RUN_SCRIPT=flow/scripts/views.tcl RUN_LOG_NAME_STEM=views_$$corner) || exit 1; \
 	done
 
-# picture of the slice's 1.1 layout with the ECO's cells highlighted
-# (runs/eco-1.1-slice.png)
-.PHONY: eco-slice-picture
+# pictures of each level's ECO layout with the ECO's cells highlighted
+# (runs/eco-VERSION-slice.png, runs/eco-VERSION-top.png)
+.PHONY: eco-slice-picture eco-top-picture
 eco-slice-picture:
 	cat $(ECO_SLICE_RESULTS)/7_0_edit_new_cells.txt $(ECO_SLICE_RESULTS)/7_2_repair_new_cells.txt \
 		> $(ECO_SLICE_RESULTS)/eco_cells.txt
-	PICTURE_ODB=$(ECO_SLICE_FINAL) PICTURE_CELLS=$(ECO_SLICE_RESULTS)/eco_cells.txt PICTURE_OUT=runs/eco-1.1-slice.png \
+	PICTURE_ODB=$(ECO_SLICE_FINAL) PICTURE_CELLS=$(ECO_SLICE_RESULTS)/eco_cells.txt PICTURE_OUT=runs/eco-$(ECO_VERSION)-slice.png \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads 1 -exit flow/eco/eco_picture.tcl
+
+eco-top-picture:
+	cat $(ECO_TOP_RESULTS)/7_0_edit_new_cells.txt $(ECO_TOP_RESULTS)/7_2_repair_new_cells.txt \
+		> $(ECO_TOP_RESULTS)/eco_cells.txt
+	PICTURE_ODB=$(ECO_TOP_FINAL) PICTURE_CELLS=$(ECO_TOP_RESULTS)/eco_cells.txt PICTURE_OUT=runs/eco-$(ECO_VERSION)-top.png \
 		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads 1 -exit flow/eco/eco_picture.tcl

@@ -153,6 +153,7 @@ foreach point $eco_points {
 }
 
 # a changed output port keeps its port buffer, whose input takes the new cone
+set port_buffers {}
 foreach port_point $eco_ports {
     lassign $port_point name reference
     set port [$block findBTerm $name]
@@ -168,6 +169,7 @@ foreach port_point $eco_ports {
     if {$buffer eq "NULL" || ![string match BUF* [[$buffer getMaster] getName]]} {
         error "functional_eco: port $name is not driven by a buffer"
     }
+    dict set port_buffers $buffer 1
     set iterm [$buffer findITerm A]
     set old_net [$iterm getNet]
     $iterm disconnect
@@ -221,6 +223,133 @@ while {[llength $swept]} {
 }
 puts "functional_eco: [llength $new_flops] registers and [expr {[llength $new_insts] - [llength $new_flops]}] cells added, $ties ties, $removed cells removed"
 
+# A new cell whose output reaches only changed ports' buffers or other such
+# cells, at most four of them, sits at the mean of those loads, so that the
+# ports' own paths stay short and the long wires are those of the shared
+# inputs.
+set pinned {}
+set found 1
+while {$found} {
+    set found 0
+    foreach inst $new_insts {
+        if {[dict exists $pinned $inst]} {
+            continue
+        }
+        set loads {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                foreach load [[$iterm getNet] getITerms] {
+                    if {![$load isOutputSignal]} {
+                        lappend loads [$load getInst]
+                    }
+                }
+            }
+        }
+        set near [expr {[llength $loads] > 0 && [llength $loads] <= 4}]
+        foreach load $loads {
+            if {![dict exists $port_buffers $load] && ![dict exists $pinned $load]} {
+                set near 0
+            }
+        }
+        if {$near} {
+            dict set pinned $inst $loads
+            set found 1
+        }
+    }
+}
+
+# the net that the logic reads behind an input port, and where it starts:
+# at its port buffer, or at the pin where the port drives the net itself
+proc port_source {name} {
+    set block [ord::get_db_block]
+    set net [port_net $name]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set box [[$iterm getInst] getBBox]
+            return [list $net [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+        }
+    }
+    set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+    return [list $net [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+# A new cell that reads an input port and drives only such cells sits where
+# the port's net starts.
+set at_port {}
+set port_sources {}
+foreach connection $eco_connections {
+    lassign $connection name pin reference
+    if {[lindex $reference 0] ne "port"} {
+        continue
+    }
+    set source [port_source [lindex $reference 1]]
+    dict set port_sources [lindex $source 0] $source
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    set loads {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            foreach load [[$iterm getNet] getITerms] {
+                if {![$load isOutputSignal]} {
+                    lappend loads [$load getInst]
+                }
+            }
+        }
+    }
+    set near [expr {[llength $loads] > 0}]
+    foreach load $loads {
+        if {![dict exists $pinned $load]} {
+            set near 0
+        }
+    }
+    if {$near} {
+        dict set at_port $inst $source
+    }
+}
+
+# Each pinned cell that reads an input port, directly or through such a
+# cell, reads it through a buffer of its own there, so that each port's path
+# is one straight wire and not a branch of a shared one.
+set port_taps 0
+set kept {}
+foreach inst [dict keys $pinned] {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set net [$iterm getNet]
+        set driver NULL
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver [$other getInst]
+            }
+        }
+        if {$driver ne "NULL" && [dict exists $at_port $driver]} {
+            if {![dict exists $kept $driver]} {
+                dict set kept $driver 1
+                continue
+            }
+            set source [dict get $at_port $driver]
+        } elseif {[dict exists $port_sources $net]} {
+            set source [dict get $port_sources $net]
+        } else {
+            continue
+        }
+        set tap [odb::dbInst_create $block [$db findMaster BUFx4f_ASAP7_75t_R] eco_port_tap_$port_taps]
+        set tap_net [odb::dbNet_create $block eco_port_tap_net_$port_taps]
+        [$tap findITerm A] connect [lindex $source 0]
+        [$tap findITerm Y] connect $tap_net
+        $iterm disconnect
+        $iterm connect $tap_net
+        lappend new_insts $tap
+        dict set at_port $tap $source
+        puts $record "added\teco_port_tap_$port_taps\tBUFx4f_ASAP7_75t_R\tport tap"
+        incr port_taps
+    }
+}
+if {$port_taps > 0} {
+    puts "functional_eco: $port_taps port taps added"
+}
+
 # first places: each new cell at the mean of the pins that its nets reach,
 # the new cells moving and the old ones fixed
 set core [$block getCoreArea]
@@ -242,6 +371,7 @@ set is_new {}
 foreach inst $new_insts {
     dict set is_new $inst 1
 }
+
 foreach inst $new_insts {
     foreach net [dict get $nets_of $inst] {
         foreach iterm [$net getITerms] {
@@ -265,6 +395,28 @@ foreach inst $new_insts {
 for {set round 0} {$round < 50} {incr round} {
     set next {}
     foreach inst $new_insts {
+        if {[dict exists $at_port $inst]} {
+            dict set next $inst [lrange [dict get $at_port $inst] 1 2]
+            continue
+        }
+        if {[dict exists $pinned $inst]} {
+            set sum_x 0.0
+            set sum_y 0.0
+            set loads [dict get $pinned $inst]
+            foreach load $loads {
+                if {[dict exists $place $load]} {
+                    lassign [dict get $place $load] x y
+                } else {
+                    set box [$load getBBox]
+                    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+                    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+                }
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+            }
+            dict set next $inst [list [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]]
+            continue
+        }
         set sum_x 0.0
         set sum_y 0.0
         set count 0

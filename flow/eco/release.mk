@@ -1,16 +1,16 @@
-# 1.1 sign-off runs and layouts
-ECO_VERSION = 1.1
+# 1.2 sign-off runs and layouts
+ECO_VERSION = 1.2
 ECO_SLICE_RUN ?= build/signoff/tournus_slice_eco
 ECO_TOP_RUN ?= build/signoff/tournus_eco
 ECO_TOP_VIEW_FOLDER = $(patsubst $(CURDIR)/%,%,$(abspath $(ECO_TOP_VIEWS)))
 ECO_SLICE_LAYOUT = $(ECO_SLICE_RESULTS)/6_final
 ECO_TOP_LAYOUT = $(ECO_TOP_RESULTS)/6_final
 
-# output of the own checks and the hand-off of 1.1
-ECO_SCAN_WORK ?= build/scan-1.1
-ECO_XPROP_WORK ?= build/xprop-1.1
-ECO_MEASURE ?= build/measure-1.1
-ECO_HANDOFF ?= build/handoff-1.1
+# output of the own checks and the hand-off of 1.2
+ECO_SCAN_WORK ?= build/scan-1.2
+ECO_XPROP_WORK ?= build/xprop-1.2
+ECO_MEASURE ?= build/measure-1.2
+ECO_HANDOFF ?= build/handoff-1.2
 
 # patched sources, as eco/designs/tournus.json lists them
 ECO_TOP_JSON = eco/designs/tournus.json
@@ -50,7 +50,7 @@ ECO_MEASURE_SETTINGS = MEASURE=$(ECO_MEASURE) \
 	MEASURE_TOP_SPEF_SS=$(ECO_MEASURE_TOP).spef MEASURE_TOP_SPEF_FF=$(ECO_MEASURE_TOP).spef \
 	MEASURE_SLICE_RUN=$(ECO_SLICE_RUN) MEASURE_TOP_RUN=$(ECO_TOP_RUN) MEASURE_SLICE_VIEWS=$(ECO_SLICE_VIEWS) \
 	MEASURE_TOP_RTL="$(filter-out $(ECO_SRC)/rtl/slice/% $(ECO_SRC)/rtl/common/tournus_sram_256x128.sv,$(ECO_RTL))" \
-	MEASURE_BENCH="$(ECO_BENCH)"
+	MEASURE_BENCH="$(ECO_BENCH)" MEASURE_TOP_SDC="$(ECO_TOP_CONSTRAINTS)"
 
 eco-measure:
 	$(MAKE) --no-print-directory measure $(ECO_MEASURE_SETTINGS)
@@ -58,11 +58,11 @@ eco-measure:
 eco-measure-activity: eco-sources
 	$(MAKE) --no-print-directory measure-activity $(ECO_MEASURE_SETTINGS)
 
-# the top's mode SDC is written against the slice's 1.1 views, as in the ECO
+# the top's mode SDC is written against the slice's 1.2 views, as in the ECO
 ECO_HANDOFF_SETTINGS = HANDOFF=$(ECO_HANDOFF) HANDOFF_VERSION=$(ECO_VERSION) \
 	HANDOFF_SLICE_RESULTS=$(ECO_SLICE_RESULTS) HANDOFF_SLICE_VIEWS=$(ECO_SLICE_VIEWS) \
 	HANDOFF_TOP_RESULTS=$(ECO_TOP_RESULTS) HANDOFF_TOP_VIEWS=$(ECO_TOP_VIEW_FOLDER) \
-	HANDOFF_TOP_SETTINGS="$(ECO_TOP_SETTINGS)" \
+	HANDOFF_TOP_SETTINGS="$(ECO_TOP_SETTINGS)" HANDOFF_TOP_SDC="$(ECO_TOP_CONSTRAINTS)" \
 	HANDOFF_SLICE_RUN=$(ECO_SLICE_RUN) HANDOFF_TOP_RUN=$(ECO_TOP_RUN) HANDOFF_MEASURE=$(ECO_MEASURE) \
 	HANDOFF_SLICE_MAKE=eco-slice-final HANDOFF_SLICE_VIEWS_MAKE=eco-slice-views \
 	HANDOFF_TOP_MAKE=eco-top-final HANDOFF_TOP_VIEWS_MAKE=eco-top-views \
@@ -71,8 +71,8 @@ ECO_HANDOFF_SETTINGS = HANDOFF=$(ECO_HANDOFF) HANDOFF_VERSION=$(ECO_VERSION) \
 eco-handoff:
 	$(MAKE) --no-print-directory handoff $(ECO_HANDOFF_SETTINGS)
 
-# pin maps, timing excerpts and IR maps of the 1.1 hand-off, for runs/
-ECO_RECORDS ?= runs/release-1.1
+# pin maps, timing excerpts and IR maps of the 1.2 hand-off, for runs/
+ECO_RECORDS ?= runs/release-1.2
 .PHONY: eco-handoff-records
 eco-handoff-records:
 	$(MAKE) --no-print-directory handoff-records RECORDS=$(ECO_RECORDS) $(ECO_HANDOFF_SETTINGS)

@@ -42,6 +42,25 @@ foreach net [$block getNets] {
 }
 set_dont_touch $clock_nets
 set_dont_use $::env(DONT_USE_CELLS)
+
+# An ECO may hold its setup repair to a margin (ECO_SETUP_MARGIN, ps) and
+# leave every cell of the start database as it is (ECO_KEEP_CELLS), so that
+# the repair only adds buffers and sizes the ECO's own cells.
+set setup_margin 0
+if {[info exists ::env(ECO_SETUP_MARGIN)] && $::env(ECO_SETUP_MARGIN) ne ""} {
+    set setup_margin $::env(ECO_SETUP_MARGIN)
+}
+if {[info exists ::env(ECO_KEEP_CELLS)] && $::env(ECO_KEEP_CELLS)} {
+    set kept {}
+    foreach inst $before {
+        set kept_inst [sta::find_instance [$inst getName]]
+        if {![string match eco_* [$inst getName]] && ![[$inst getMaster] isBlock] && $kept_inst ne "NULL"} {
+            lappend kept $kept_inst
+        }
+    }
+    set_dont_touch $kept
+    puts "repair_eco: [llength $kept] cells of the start database kept"
+}
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 
 # new nets have no parasitics in the SPEF: they are estimated from placement
@@ -57,8 +76,8 @@ if {$session_corner eq "slow"} {
 if {$hold < 0} {
     repair_timing -hold -hold_margin 0.005
 }
-if {$session_corner eq "slow" && [sta::worst_slack -max] < 0} {
-    repair_timing -setup
+if {$session_corner eq "slow" && [sta::worst_slack -max] < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin
 }
 
 set locked {}

@@ -16,6 +16,7 @@ MEASURE_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
 MEASURE_TOP_ODB ?= $(TOP_RESULTS)/6_final.odb
 MEASURE_TOP_SPEF_SS ?= $(TOP_RESULTS)/6_final.spef
 MEASURE_TOP_SPEF_FF ?= $(TOP_RESULTS)/6_final.spef
+MEASURE_TOP_SDC ?= constraints/tournus.sdc
 
 .PHONY: measure measure-slice measure-timing measure-slice-timing measure-cells measure-activity measure-ir measure-summary \
 	measure-selftest measure-clean
@@ -74,13 +75,13 @@ $(MEASURE)/stitched_%.spef: flow/measure/stitch_spef.py $$(MEASURE_TOP_SPEF_$$*)
 		--copies $(MEASURE_COPIES)
 	mv $@.part $@
 
-$(MEASURE)/timing_flat_%.txt: flow/measure/timing_session.tcl constraints/tournus.sdc $(MEASURE)/liberty_SS.list \
+$(MEASURE)/timing_flat_%.txt: flow/measure/timing_session.tcl $(MEASURE_TOP_SDC) $(MEASURE)/liberty_SS.list \
 		$(MEASURE_SLICE_NETLIST) $(MEASURE_TOP_NETLIST) \
 		$$(MEASURE_SLICE_SPEF_$$(call measure_corner,$$*)) $$(MEASURE_TOP_SPEF_$$(call measure_corner,$$*)) \
 		$(MEASURE)/stitched_$$(call measure_corner,$$*).spef
 	MEASURE_VIEW=flat MEASURE_MODE=$(call measure_mode,$*) MEASURE_CORNER=$(call measure_corner,$*) \
 	MEASURE_LIBERTY="$$(cat $(MEASURE)/liberty_$(call measure_corner,$*).list)" \
-	MEASURE_TOP_NETLIST=$(MEASURE_TOP_NETLIST) MEASURE_SLICE_NETLIST=$(MEASURE_SLICE_NETLIST) \
+	MEASURE_TOP_NETLIST=$(MEASURE_TOP_NETLIST) MEASURE_SLICE_NETLIST=$(MEASURE_SLICE_NETLIST) MEASURE_TOP_SDC="$(MEASURE_TOP_SDC)" \
 	MEASURE_TOP_SPEF=$(MEASURE_TOP_SPEF_$(call measure_corner,$*)) \
 	MEASURE_SLICE_SPEF=$(MEASURE_SLICE_SPEF_$(call measure_corner,$*)) \
 	MEASURE_STITCHED_SPEF=$(MEASURE)/stitched_$(call measure_corner,$*).spef MEASURE_REPORT=$@ \

@@ -74,7 +74,9 @@ if {$view eq "flat"} {
 set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
 if {$view eq "flat"} {
-    source constraints/tournus.sdc
+    foreach constraints $::env(MEASURE_TOP_SDC) {
+        source $constraints
+    }
     # OpenSTA drops a clock gate's CLK to GCLK arc once its SE is a constant
     # 1, and with it the latency of axil_clk up to the divider's gate. Shift
     # mode here holds the scan flops' SE pins instead of the port.
