@@ -439,9 +439,11 @@ Resets
      - core reset, active low. Assertion acts at once on ``rpN_req_ready``,
        ``rpN_vdt_valid`` and ``fabN_cpl_ready``, which fall within 0.5 ns of
        the pin, and reaches the rest of the core through a two-flop
-       synchronizer on ``clk``, as the release does. Resets the slices,
-       caches, trackers, miss server, sequencer and queue, counters and the
-       divider, which stops ``s_axil_aclk``. The register block follows for
+       synchronizer on ``clk``, as the release does (1.2; release 1.1 takes
+       those outputs to 0 through the synchronizer alone, up to five edges
+       after the fall). Resets the slices, caches, trackers, miss server,
+       sequencer and queue, counters and the divider, which stops
+       ``s_axil_aclk``. The register block follows for
        four ``axil_clk`` cycles after the release.
    * - ``axil_rst_n``
      - in

@@ -34,6 +34,10 @@ set pins_before [eco_net_pins]
 remove_fillers
 eco_start_routing
 set before [$block getInsts]
+set masters {}
+foreach inst $before {
+    dict set masters $inst [$inst getMaster]
+}
 set clock_nets {}
 foreach net [$block getNets] {
     if {[$net getSigType] eq "CLOCK"} {
@@ -42,10 +46,35 @@ foreach net [$block getNets] {
 }
 set_dont_touch $clock_nets
 set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+
+# a repair before this one may have left its cells dont_touch in the database
+if {[info exists ::env(ECO_KEEP_CELLS)] && $::env(ECO_KEEP_CELLS)} {
+    foreach inst $before {
+        if {[$inst isDoNotTouch]} {
+            $inst setDoNotTouch 0
+        }
+    }
+}
+
+# new nets have no parasitics in the SPEF: they are estimated from placement
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+read_spef $::env(ECO_SPEF)
+# with the flow's margins (SLEW_MARGIN, CAP_MARGIN), as every repair of
+# 1.0: without them, the in-place route that follows left seven pins of the
+# top at up to 203.1 ps against the 200 ps limit
+if {$session_corner eq "slow"} {
+    repair_design_helper
+}
+if {$hold < 0} {
+    repair_timing -hold -hold_margin 0.005
+}
 
 # An ECO may hold its setup repair to a margin (ECO_SETUP_MARGIN, ps) and
-# leave every cell of the start database as it is (ECO_KEEP_CELLS), so that
-# the repair only adds buffers and sizes the ECO's own cells.
+# leave every cell of the start database as it is there (ECO_KEEP_CELLS), so
+# that it only adds buffers and sizes the ECO's own cells. The slew and hold
+# repairs above insert buffers before such cells, which dont_touch refuses.
 set setup_margin 0
 if {[info exists ::env(ECO_SETUP_MARGIN)] && $::env(ECO_SETUP_MARGIN) ne ""} {
     set setup_margin $::env(ECO_SETUP_MARGIN)
@@ -61,28 +90,19 @@ if {[info exists ::env(ECO_KEEP_CELLS)] && $::env(ECO_KEEP_CELLS)} {
     set_dont_touch $kept
     puts "repair_eco: [llength $kept] cells of the start database kept"
 }
-unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-
-# new nets have no parasitics in the SPEF: they are estimated from placement
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
-read_spef $::env(ECO_SPEF)
-# with the flow's margins (SLEW_MARGIN, CAP_MARGIN), as every repair of
-# 1.0: without them, the in-place route that follows left seven pins of the
-# top at up to 203.1 ps against the 200 ps limit
-if {$session_corner eq "slow"} {
-    repair_design_helper
-}
-if {$hold < 0} {
-    repair_timing -hold -hold_margin 0.005
-}
 if {$session_corner eq "slow" && [sta::worst_slack -max] < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin
 }
+if {[info exists kept]} {
+    unset_dont_touch $kept
+}
 
+# a cell that the repair resized may move where it grew over a neighbour
 set locked {}
 foreach inst $before {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
+    if {[$inst getMaster] ne [dict get $masters $inst]} {
+        puts "repair_eco: [$inst getName] resized from [[dict get $masters $inst] getName] to [[$inst getMaster] getName]"
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }

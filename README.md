@@ -23,6 +23,57 @@ columns and the logic in the channel between them, and
 `runs/eco-1.1-slice.png` the slice of the 1.1 release run with the ECO's
 254 new cells marked (`make eco-slice-picture`).
 
+## Version 1.2 (in progress)
+
+Version 1.2 mends the reset of the handshake ports. In 1.0 and 1.1 the
+assertion of `rst_n` reached `rpN_req_ready` five edges late and
+`fabN_cpl_ready` four edges late, so requests and completions offered while
+`rst_n` was low were taken and lost, and requests taken at the first edge
+after a four-cycle pulse got no verdict. Version 1.2 is the 1.1 change and
+this mend as one functional ECO on the final 1.0 databases
+(`eco/tournus-1.2.patch`, built by `make signoff` on main). **It is not
+released yet: release 1.1 below stays the current release.**
+
+| level | state | run |
+|---|---|---|
+| slice `tournus_slice` | **SIGNOFF PASS**, every figure equal to 1.1's: setup +26.9 ps at SS, hold +4.0 ps at FF, 27,805 cells, 254 added, 83 removed, 4,608 nets rerouted, IR 0.340% VDD and 0.295% VSS, 31.8 mW | `signoff run signoff/tournus_slice_eco.toml --record` on the slice's 1.2 ECO, built in a working checkout (`runs/eco-1.2-top.rst`) |
+| top `tournus` | routed by the ECO and **not signed off**: in the ECO's own report at SS the reset path to `rp0_vdt_valid` is 33.6 ps over its 0.5 ns bound and three long-wire buffers in the channels see slews of 293 to 417 ps; its final database, views and whole sign-off run have not been made | the ECO's stages in a working checkout (`runs/eco-1.2-top.rst`) |
+| own checks and hand-off | not run for 1.2 yet (`make eco-scan-check eco-xprop eco-measure eco-handoff`) | |
+
+What changes from 1.1 (`doc/interface.rst`, Resets; `doc/integration.rst`,
+Resets and top budgets):
+
+- `rpN_req_ready`, `rpN_vdt_valid` and `fabN_cpl_ready` are gated by
+  `rst_n && core_sync_n` in the top. The pin takes them to 0 through logic,
+  within 0.5 ns of its fall, and the synchronized reset keeps them 0 until
+  the logic behind them has taken its reset. No ready is 1 at an edge with
+  `rst_n` low or at the first edge after it rises, and no verdict of a
+  request accepted before the fall leaves after the release. The path from
+  the pin is a `set_max_delay` of 0.5 ns in `constraints/tournus_eco.sdc`,
+  because the fall relates to no clock edge. The synchronizer's paths to
+  those ports are false, since it changes only while `rst_n` or every gated
+  output is 0, which an assertion in `tournus_reset` checks in every bench
+  run (it fails on a two-cycle pulse).
+- The bench holds every port to the stated reset and BIST figures with no
+  grace of its own. `core_reset` adds `rst_n` in traffic with the
+  controllers and the fabric still offering, and the four-cycle pulse with
+  requests offered from the release. Both fail on the 1.1 RTL, and each new
+  check fails on an RTL copy that breaks its figure (`tb/README.rst`).
+- The top's timing models do not time the register bus (below, Hand-off
+  views), and `flow/handoff/check_view.py` requires an arc on every pin that
+  a view does not declare untimed.
+- The specification's corrections and gaps in `doc/interface.rst` and
+  `doc/integration.rst`, with no change of the design.
+- Ports, pins, outlines, latency and throughput are those of 1.0 and 1.1,
+  and `ID` still reads 0x5350_4302, since no register changed.
+
+On main, `make signoff` builds 1.2: 1.0 of both levels from the sources,
+the ECO of `eco/tournus-1.2.patch`, the sign-off runs of
+`signoff/tournus_slice_eco.toml` and `signoff/tournus_eco.toml`, the own
+checks and `build/handoff-1.2`. Release 1.1 is built by `make signoff` on
+tag `v1.1` (66b0232), whose flow applies `eco/tournus-1.1.patch`; main keeps
+that patch in `eco/`, outside its build and ci.
+
 ## Release 1.1
 
 **Release 1.1 is the current release. Both levels of 1.1 are signed off.**
@@ -67,7 +118,7 @@ What changed from 1.0 (`doc/interface.rst` gives the registers, and
 
 How to build each version:
 
-- 1.1: `make signoff` on main or on tag `v1.1`. It rebuilds 1.0 of both
+- 1.1: `make signoff` on tag `v1.1`. It rebuilds 1.0 of both
   levels from the sources, then the ECO, the sign-off runs of
   `signoff/tournus_slice_eco.toml` and `signoff/tournus_eco.toml`, the own
   checks and `build/handoff-1.1`. The release run took 4 h 07 min on this
@@ -150,6 +201,20 @@ Closed in release 1.1 (design review rows E1 to E7):
 
 Open, and weaknesses known:
 
+- Version 1.2's top is not signed off: the reset path to `rp0_vdt_valid`
+  ends 33.6 ps over its 0.5 ns bound at SS after routing, and three
+  long-wire buffers on the reset taps in the channels see slews of 293 to
+  417 ps, because the ECO's repair times those new wires on placement
+  estimates (`runs/eco-1.2-top.rst`; a second repair pass made it 54.5 ps).
+  The own checks and the 1.2 hand-off have not been run. The slice of 1.2
+  is signed off.
+- The placement probes of the 1.2 top showed that OpenSTA starts a
+  `set_max_delay` path at an input's delay after the clock arrival at its
+  reference register and ends it at the output delay without one, so the
+  reset bound in `constraints/tournus_eco.sdc` adds the mean clock arrival;
+  the bound holds to within the few picoseconds between that register and
+  the mean.
+
 - Cell count against the estimate, with `CACHE_ENTRIES` at 48: the 1.1
   slice has 27,805 cells against about 25,000 (+11.2%), the top 10,301 against
   about 14,000 (-26.4%), and the whole chip 121,521 against about 114,000
@@ -185,7 +250,7 @@ release run.
 `make handoff` gathers the views of both levels from the final layouts, the
 whole sign-off run of each level and `make measure` into `build/handoff`
 (not committed); `make signoff-1.0` ends with it. `make eco-handoff` gathers
-those of version 1.1 into `build/handoff-1.1`, and `make signoff` ends with
+those of version 1.2 into `build/handoff-1.2`, and `make signoff` ends with
 that. Each folder holds a `MANIFEST.txt` that opens with the version and names
 the run or file behind every view, and
 `doc/integration.rst` describes them. The IR maps and short timing excerpts
@@ -196,7 +261,7 @@ of the release runs are committed in `runs/release-1.0/` and
 |---|---|---|---|
 | GDS | `tournus_slice.gds` | `tournus.gds`, the slices merged in | `make slice-final`, `make top-final` |
 | abstract with pins, obstructions and M7 supply pins | `tournus_slice.lef` | `tournus.lef` | `make slice-views`, `make top-views` |
-| timing models, SS, TT, FF, one corner a session | `tournus_slice_{ss,tt,ff}.lib` | `tournus_{ss,tt,ff}.lib` | `make slice-views`, `make top-views` |
+| timing models, SS, TT, FF, one corner a session | `tournus_slice_{ss,tt,ff}.lib` | `tournus_{ss,tt,ff}.lib`, without the register bus (below) | `make slice-views`, `make top-views` |
 | final netlist, and with supplies for LVS | `tournus_slice.v`, `.pg.v` | `tournus.v`, `.pg.v` | the flow, `flow/handoff/layout.tcl` |
 | SPEF a corner | `tournus_slice_{ss,tt,ff}.spef` | `tournus_{ss,tt,ff}.spef` | `make slice-views`, `make top-views` |
 | SDC a mode | `tournus_slice.{func,shift,capture}.sdc` | `tournus.{func,shift,capture}.sdc` | `flow/handoff/mode_sdc.tcl` in `make handoff` |
@@ -224,12 +289,26 @@ wrappers and netlists working, not the memories. In the release run of
 1.0 `final/test=bist` passed at both levels from all four starts, and in
 that of 1.1 sign-off's `final/test=bist` item passed at both 1.1 levels.
 
+The top's timing models do not time the register bus. Every register behind
+it is clocked by `axil_clk`, which the divider's clock gate generates inside
+the block, and OpenSTA's `write_timing_model` writes no arc for such a
+register. The bus inputs, `axil_rst_n`, the read data and responses,
+`s_axil_aclk` and `scan_out[4]` (chain 4 ends in the register block) have
+no arc, and `s_axil_aresetn` and the five bus readies and valids carry only
+the arcs of the `clk` flag that gates them. The bus is timed from the
+netlist, SPEF and SDC files. `flow/handoff/check_view.py` requires an arc on
+every other signal pin of each view: 678 of the top's 790 signal pins and
+all 328 of the slice's, at each corner.
+
 ## RTL freeze and outlines
 
 The RTL is frozen from 85191d5. Later RTL changes need a reason from a
 report, a review finding or a failing test; none has been made to the 1.0
-sources since. Version 1.1 changes the RTL only through
-`eco/tournus-1.1.patch`, which `make` applies to a copy. The
+sources since. Versions 1.1 and 1.2 change the RTL only through a patch
+that `make` applies to a copy: `eco/tournus-1.2.patch` on main, which holds
+1.1's change and the reset mend, and `eco/tournus-1.1.patch`, which the
+flow of tag `v1.1` (66b0232) applies and which main keeps outside its build
+and ci. The
 outlines, derived from the final layouts of slice-06 and top-03:
 
 | level | core | die | basis |
@@ -272,12 +351,12 @@ the ASAP7 platform, OpenSTA (`sta`), Icarus Verilog, KLayout, and rumur
 | `make top-final`, `make top-views` | the top to GDS with the slice's GDS merged in, then its views |
 | `make top-eco`, `make slice-eco` | the ECO stage of `flow/eco.mk` (one corner a session) on a final database, into `6_eco.odb`; the top's route runs the bus hold stage after global routing and this ECO stage after detailed routing itself |
 | `make handoff` | the hand-off views of both levels in `build/handoff` (above) |
-| `make signoff` | version 1.1: every level of 1.0 from the sources to GDS, the ECO on both (`make eco-slice` beside the 1.0 top, then `make eco-top`, `make eco-top-views` beside the 1.1 slice's sign-off run), then `make eco-signoff-top` |
-| `make eco-signoff-top` | the whole `signoff` run of the 1.1 top with `--record` (`signoff/tournus_eco.toml`) beside `make eco-scan-check eco-xprop eco-measure-activity`, then `make eco-measure` and `make eco-handoff` |
+| `make signoff` | version 1.2: every level of 1.0 from the sources to GDS, the ECO on both (`make eco-slice` beside the 1.0 top, then `make eco-top`, `make eco-top-views` beside the 1.2 slice's sign-off run), then `make eco-signoff-top` |
+| `make eco-signoff-top` | the whole `signoff` run of the 1.2 top with `--record` (`signoff/tournus_eco.toml`) beside `make eco-scan-check eco-xprop eco-measure-activity`, then `make eco-measure` and `make eco-handoff` |
 | `make signoff-1.0` | version 1.0 alone, as its release run built and signed it off, with `make handoff` into `build/handoff` |
 | `make scan-check`, `make xprop`, `make measure` | the project's own checks on the final layouts of 1.0 |
-| `make eco-scan-check`, `make eco-xprop`, `make eco-measure`, `make eco-measure-activity` | the same checks on the 1.1 layouts, the 1.1 sign-off runs and the patched sources, into `build/scan-1.1`, `build/xprop-1.1` and `build/measure-1.1`; `make eco-checks` runs all four |
-| `make eco-handoff` | the hand-off views of 1.1 in `build/handoff-1.1` |
+| `make eco-scan-check`, `make eco-xprop`, `make eco-measure`, `make eco-measure-activity` | the same checks on the 1.2 layouts, the 1.2 sign-off runs and the patched sources, into `build/scan-1.2`, `build/xprop-1.2` and `build/measure-1.2`; `make eco-checks` runs all four |
+| `make eco-handoff` | the hand-off views of 1.2 in `build/handoff-1.2` |
 | `make slice-picture`, `make top-picture` | the floorplan pictures in `runs/` |
 | `make early` | `signoff --early` on both levels |
 
