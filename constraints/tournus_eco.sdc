@@ -14,8 +14,17 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 # and ends it at the port's output budget without a clock arrival, so the
 # bound adds those three. In shift and capture modes it keeps the port
 # budgets of its mode.
+# Sign-off and the ECO's stages load one corner a session. The flow's final
+# report loads several (CORNERS), and the bound then takes the slow corner's
+# arrival, since it is a setup check.
 if {$reset_mode in {flow func}} {
-    set reset_bound [expr {[mean_clock_arrival clk] + 400 + 500}]
+    if {[catch {mean_clock_arrival clk} arrival]} {
+        if {![info exists ::env(CORNERS)] || [llength $::env(CORNERS)] < 2 || "slow" ni $::env(CORNERS)} {
+            error $arrival
+        }
+        set arrival [mean_clock_arrival clk slow]
+    }
+    set reset_bound [expr {$arrival + 400 + 500}]
     set root_outputs [get_ports {rp*_req_ready rp*_vdt_valid}]
     set fabric_outputs [get_ports fab*_cpl_ready]
     set_max_delay -ignore_clock_latency [expr {$reset_bound + 450}] -from [get_ports rst_n] -to $root_outputs

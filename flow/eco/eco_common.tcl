@@ -226,3 +226,79 @@ proc eco_finish_routing {pins_before stem} {
     }
     return $changed
 }
+
+# A shortest way between two points (database units) that stays HALO off
+# every block instance, found breadth-first on a grid of pitch GRID over the
+# core: the list of its points, from FROM to TO. The blocks obstruct every
+# routing layer that the level routes on, so a wire between two cells runs
+# round them, and this way is the one that it can take.
+proc eco_way_round_blocks {from to grid halo} {
+    global eco_way_blocked
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set x0 [$core xMin]
+    set y0 [$core yMin]
+    set nx [expr {([$core xMax] - $x0) / $grid + 1}]
+    set ny [expr {([$core yMax] - $y0) / $grid + 1}]
+    if {![info exists eco_way_blocked]} {
+        array set eco_way_blocked {}
+        foreach inst [$block getInsts] {
+            if {![[$inst getMaster] isBlock]} {
+                continue
+            }
+            set box [$inst getBBox]
+            set i0 [expr {max(0, int(ceil(double([$box xMin] - $halo - $x0) / $grid)))}]
+            set i1 [expr {min($nx - 1, int(floor(double([$box xMax] + $halo - $x0) / $grid)))}]
+            set j0 [expr {max(0, int(ceil(double([$box yMin] - $halo - $y0) / $grid)))}]
+            set j1 [expr {min($ny - 1, int(floor(double([$box yMax] + $halo - $y0) / $grid)))}]
+            for {set i $i0} {$i <= $i1} {incr i} {
+                for {set j $j0} {$j <= $j1} {incr j} {
+                    set eco_way_blocked($i,$j) 1
+                }
+            }
+        }
+    }
+    set cells {}
+    foreach point [list $from $to] {
+        lassign $point x y
+        set i [expr {max(0, min($nx - 1, int(round(($x - $x0) / double($grid)))))}]
+        set j [expr {max(0, min($ny - 1, int(round(($y - $y0) / double($grid)))))}]
+        lappend cells "$i,$j"
+    }
+    lassign $cells start goal
+    array set parent [list $start ""]
+    set queue [list $start]
+    set head 0
+    set found 0
+    while {$head < [llength $queue]} {
+        set cell [lindex $queue $head]
+        incr head
+        if {$cell eq $goal} {
+            set found 1
+            break
+        }
+        lassign [split $cell ,] i j
+        foreach {di dj} {1 0 -1 0 0 1 0 -1} {
+            set ni [expr {$i + $di}]
+            set nj [expr {$j + $dj}]
+            if {$ni < 0 || $nj < 0 || $ni >= $nx || $nj >= $ny} {
+                continue
+            }
+            set next "$ni,$nj"
+            if {[info exists parent($next)] || ([info exists eco_way_blocked($next)] && $next ne $goal)} {
+                continue
+            }
+            set parent($next) $cell
+            lappend queue $next
+        }
+    }
+    if {!$found} {
+        error "eco: no way round the blocks from $from to $to"
+    }
+    set way {}
+    for {set cell $goal} {$cell ne ""} {set cell $parent($cell)} {
+        lassign [split $cell ,] i j
+        set way [linsert $way 0 [list [expr {$x0 + $i * $grid}] [expr {$y0 + $j * $grid}]]]
+    }
+    return $way
+}

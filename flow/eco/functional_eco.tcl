@@ -223,6 +223,21 @@ while {[llength $swept]} {
 }
 puts "functional_eco: [llength $new_flops] registers and [expr {[llength $new_insts] - [llength $new_flops]}] cells added, $ties ties, $removed cells removed"
 
+# the cells that read a cell's outputs
+proc output_loads {inst} {
+    set loads {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            foreach load [[$iterm getNet] getITerms] {
+                if {![$load isOutputSignal]} {
+                    lappend loads [$load getInst]
+                }
+            }
+        }
+    }
+    return $loads
+}
+
 # A new cell whose output reaches only changed ports' buffers or other such
 # cells, at most four of them, sits at the mean of those loads, so that the
 # ports' own paths stay short and the long wires are those of the shared
@@ -235,16 +250,7 @@ while {$found} {
         if {[dict exists $pinned $inst]} {
             continue
         }
-        set loads {}
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-                foreach load [[$iterm getNet] getITerms] {
-                    if {![$load isOutputSignal]} {
-                        lappend loads [$load getInst]
-                    }
-                }
-            }
-        }
+        set loads [output_loads $inst]
         set near [expr {[llength $loads] > 0 && [llength $loads] <= 4}]
         foreach load $loads {
             if {![dict exists $port_buffers $load] && ![dict exists $pinned $load]} {
@@ -275,7 +281,7 @@ proc port_source {name} {
 
 # A new cell that reads an input port and drives only such cells sits where
 # the port's net starts.
-set at_port {}
+set at_source {}
 set port_sources {}
 foreach connection $eco_connections {
     lassign $connection name pin reference
@@ -285,16 +291,7 @@ foreach connection $eco_connections {
     set source [port_source [lindex $reference 1]]
     dict set port_sources [lindex $source 0] $source
     set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
-    set loads {}
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-            foreach load [[$iterm getNet] getITerms] {
-                if {![$load isOutputSignal]} {
-                    lappend loads [$load getInst]
-                }
-            }
-        }
-    }
+    set loads [output_loads $inst]
     set near [expr {[llength $loads] > 0}]
     foreach load $loads {
         if {![dict exists $pinned $load]} {
@@ -302,13 +299,48 @@ foreach connection $eco_connections {
         }
     }
     if {$near} {
-        dict set at_port $inst $source
+        dict set at_source $inst $source
+    }
+}
+
+# So does a new cell with one input that reads a register of the layout and
+# drives only pinned cells: it sits at that register.
+foreach connection $eco_connections {
+    lassign $connection name pin reference
+    if {[lindex $reference 0] ne "pin"} {
+        continue
+    }
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    if {[dict exists $at_source $inst] || [dict exists $pinned $inst]} {
+        continue
+    }
+    set inputs 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr inputs
+        }
+    }
+    set loads [output_loads $inst]
+    set near [expr {$inputs == 1 && [llength $loads] > 0}]
+    foreach load $loads {
+        if {![dict exists $pinned $load]} {
+            set near 0
+        }
+    }
+    if {$near} {
+        set register_pin [[find_inst [lindex $reference 1]] findITerm [lindex $reference 2]]
+        set box [$register_pin getBBox]
+        dict set at_source $inst [list [$register_pin getNet] \
+            [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
     }
 }
 
 # Each pinned cell that reads an input port, directly or through such a
-# cell, reads it through a buffer of its own there, so that each port's path
-# is one straight wire and not a branch of a shared one.
+# cell, or reads such a cell at a register, reads it through a buffer of its
+# own there, so that each port's path is a wire of its own and not a branch
+# of a shared one. A buffer at a port's source is read by its first pinned
+# reader and its other readers tap the port's net; any other cell there is
+# read through taps alone.
 set port_taps 0
 set kept {}
 foreach inst [dict keys $pinned] {
@@ -323,12 +355,15 @@ foreach inst [dict keys $pinned] {
                 set driver [$other getInst]
             }
         }
-        if {$driver ne "NULL" && [dict exists $at_port $driver]} {
-            if {![dict exists $kept $driver]} {
+        if {$driver ne "NULL" && [dict exists $at_source $driver]} {
+            if {![string match BUF* [[$driver getMaster] getName]]} {
+                set source [list $net {*}[lrange [dict get $at_source $driver] 1 2]]
+            } elseif {![dict exists $kept $driver]} {
                 dict set kept $driver 1
                 continue
+            } else {
+                set source [dict get $at_source $driver]
             }
-            set source [dict get $at_port $driver]
         } elseif {[dict exists $port_sources $net]} {
             set source [dict get $port_sources $net]
         } else {
@@ -341,7 +376,7 @@ foreach inst [dict keys $pinned] {
         $iterm disconnect
         $iterm connect $tap_net
         lappend new_insts $tap
-        dict set at_port $tap $source
+        dict set at_source $tap $source
         puts $record "added\teco_port_tap_$port_taps\tBUFx4f_ASAP7_75t_R\tport tap"
         incr port_taps
     }
@@ -395,8 +430,8 @@ foreach inst $new_insts {
 for {set round 0} {$round < 50} {incr round} {
     set next {}
     foreach inst $new_insts {
-        if {[dict exists $at_port $inst]} {
-            dict set next $inst [lrange [dict get $at_port $inst] 1 2]
+        if {[dict exists $at_source $inst]} {
+            dict set next $inst [lrange [dict get $at_source $inst] 1 2]
             continue
         }
         if {[dict exists $pinned $inst]} {
@@ -458,6 +493,70 @@ foreach inst $new_insts {
     set y [expr {max([$core yMin], min([$core yMax] - [[$inst getMaster] getHeight], int($y)))}]
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
+}
+
+# The wire from a cell at a port's source to the one pinned cell that it
+# drives runs round the blocks, which obstruct every layer that the level
+# routes on. It gets repeaters at equal distances of at most 100 um along a
+# shortest way round them, so that each wire between two repeaters is as
+# long when routed as it is to the placer. A repair that buffers such a wire
+# later places its buffers on the straight line over the blocks, and the
+# legalizer moves them into whichever channel has room: the 1.2 top's reset
+# taps so ran up to twice their length (a routed wire of 277 um between two
+# buffers 147 um apart) and missed their bound by 33.6 ps after routing.
+set repeater_step [ord::microns_to_dbu 100]
+set repeater_master [$db findMaster BUFx6f_ASAP7_75t_SL]
+set repeaters 0
+foreach inst [dict keys $at_source] {
+    set driver_pin NULL
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            set driver_pin $iterm
+        }
+    }
+    if {$driver_pin eq "NULL"} {
+        continue
+    }
+    set net [$driver_pin getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads] != 1 || ![dict exists $pinned [[lindex $loads 0] getInst]]} {
+        continue
+    }
+    set load_pin [lindex $loads 0]
+    set way [eco_way_round_blocks [dict get $place $inst] [dict get $place [$load_pin getInst]] \
+        [ord::microns_to_dbu 2] [ord::microns_to_dbu 1]]
+    set length [expr {([llength $way] - 1) * [ord::microns_to_dbu 2]}]
+    set count [expr {int(ceil(double($length) / $repeater_step)) - 1}]
+    if {$count < 1} {
+        continue
+    }
+    $load_pin disconnect
+    for {set k 1} {$k <= $count} {incr k} {
+        set at [expr {int(round(double($k) * ([llength $way] - 1) / ($count + 1)))}]
+        lassign [lindex $way $at] x y
+        set repeater [odb::dbInst_create $block $repeater_master eco_port_repeater_$repeaters]
+        set repeater_net [odb::dbNet_create $block eco_port_repeater_net_$repeaters]
+        [$repeater findITerm A] connect $net
+        [$repeater findITerm Y] connect $repeater_net
+        set net $repeater_net
+        set x [expr {max([$core xMin], min([$core xMax] - [$repeater_master getWidth], int($x - [$repeater_master getWidth] / 2)))}]
+        set y [expr {max([$core yMin], min([$core yMax] - [$repeater_master getHeight], int($y - [$repeater_master getHeight] / 2)))}]
+        $repeater setLocation $x $y
+        $repeater setPlacementStatus PLACED
+        dict set place $repeater [list $x $y]
+        dict set is_new $repeater 1
+        lappend new_insts $repeater
+        puts $record "added\teco_port_repeater_$repeaters\t[$repeater_master getName]\tport wire repeater"
+        incr repeaters
+    }
+    $load_pin connect $net
+    puts [format "functional_eco: %s to %s: %.1f um round the blocks, repeaters: %d" [$inst getName] \
+        [[$load_pin getInst] getName] [ord::dbu_to_microns $length] $count]
 }
 
 # only the new cells move while the placer legalizes
