@@ -143,10 +143,9 @@ except = [
   "_08334_", "_08348_", "_08354_", "_08339_", "_08496_", "_08350_",
   "_08336_", "_08359_", "_08323_", "place4199", "_08322_", "_08347_",
   "place4435", "_08341_", "_08319_", "_08320_", "_08321_", "_08338_",
-  "_08340_",
-  "_08743_"
+  "_08340_"
 ]
-reason = "the register block's read data, response and slice-window registers take the patched cones, and the buffers of the twelve gated handshake ports take the reset gates, so the 1.0 gates that only their old cones read are removed (build/flow_top/results/asap7/tournus/eco/eco_changes.tsv lists them); the repair's slew pass resized the 1.0 inverter _08743_ (INVx1 to INVx2), which legalization may move where it grew"
+reason = "the register block's read data, response and slice-window registers take the patched cones, and the buffers of the twelve gated handshake ports take the reset gates, so the 1.0 gates that only their old cones read are removed (build/flow_top/results/asap7/tournus/eco/eco_changes.tsv lists them)"
 
 # the ECO's own figures; slack may be up to 5 ps worse than the 1.0
 # sign-off's (setup +54.3 ps, hold +9.7 ps, runs/signoff.csv)

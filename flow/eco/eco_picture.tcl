@@ -1,5 +1,5 @@
 # a layout of the ECO with the cells that the ECO added highlighted
-#   PICTURE_ODB=... PICTURE_CELLS=... PICTURE_OUT=....png openroad -gui -no_init -exit eco_picture.tcl
+#   PICTURE_ODB=... PICTURE_CELLS=... PICTURE_OUT=....png [PICTURE_WIDTH=pixels, 360] openroad -gui -no_init -exit eco_picture.tcl
 read_db $::env(PICTURE_ODB)
 
 proc draw_picture {} {
@@ -31,6 +31,10 @@ proc draw_picture {} {
     }
     close $source
     puts "eco_picture: $count cells highlighted"
-    save_image -width 360 $::env(PICTURE_OUT)
+    set width 360
+    if {[info exists ::env(PICTURE_WIDTH)]} {
+        set width $::env(PICTURE_WIDTH)
+    }
+    save_image -width $width $::env(PICTURE_OUT)
 }
 gui::show draw_picture false

@@ -195,5 +195,5 @@ eco-slice-picture:
 eco-top-picture:
 	cat $(ECO_TOP_RESULTS)/7_0_edit_new_cells.txt $(ECO_TOP_RESULTS)/7_2_repair_new_cells.txt \
 		> $(ECO_TOP_RESULTS)/eco_cells.txt
-	PICTURE_ODB=$(ECO_TOP_FINAL) PICTURE_CELLS=$(ECO_TOP_RESULTS)/eco_cells.txt PICTURE_OUT=runs/eco-$(ECO_VERSION)-top.png \
+	PICTURE_ODB=$(ECO_TOP_FINAL) PICTURE_CELLS=$(ECO_TOP_RESULTS)/eco_cells.txt PICTURE_OUT=runs/eco-$(ECO_VERSION)-top.png PICTURE_WIDTH=1000 \
 		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads 1 -exit flow/eco/eco_picture.tcl
