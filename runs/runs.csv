@@ -26,4 +26,5 @@ eco-1.1-top,2026-12-25,tournus,6_final (eco),53.9,0,8.8,0,0,10285,125125,70.3,c1
 release-1.1-slice,2026-12-25,tournus_slice,6_final (eco),26.9,0,4.0,0,0,27805,19645,54.5,66b0232 (v1.1); make signoff from a clean checkout; functional ECO on the rebuilt 1.0 slice; 254 cells added 83 removed 4608 nets rerouted; ECO routes 3078 s and 2841 s; SIGNOFF PASS (--record and --release)
 release-1.1-top,2026-12-25,tournus,6_final (eco),53.5,0,8.8,0,0,10301,125125,70.4,66b0232 (v1.1); make signoff from a clean checkout; functional ECO against the slice's 1.1 views; 427 cells added 408 removed 2343 nets rerouted; SIGNOFF PASS (--record and --release); flat hold +5.0 ps and skew 86.2 ps; make eco-measure PASS
 eco-1.2-slice,2026-12-25,tournus_slice,6_final (eco),26.9,0,4.0,0,0,27805,19645,54.5,700bfe1; eco/tournus-1.2.patch on the rebuilt 1.0 slice (the slice's part is 1.1's); 254 cells added 83 removed 4608 nets rerouted; SIGNOFF PASS (--record)
-eco-1.2-top,2026-12-26,tournus,7_3_repaired (eco),-33.6,n/a,25.6,0,0,n/a,125125,n/a,700bfe1 and the repair of this commit; reset gates of the twelve handshake ports with rst_n taps; 446 cells added 409 removed; edit route 999 s; repair route 1143 s; eco_route report at SS: rp0_vdt_valid 33.6 ps over the 0.5 ns bound and three slews of 293 to 417 ps; not signed off
+eco-1.2-top-a1,2026-12-26,tournus,7_3_repaired (eco),-33.6,n/a,25.6,0,0,n/a,125125,n/a,700bfe1 and the repair of 8a7cc1a; reset gates of the twelve handshake ports with rst_n taps; 446 cells added 409 removed; edit route 999 s; repair route 1143 s; eco_route report at SS: rp0_vdt_valid 33.6 ps over the 0.5 ns bound and three slews of 293 to 417 ps; not signed off
+eco-1.2-top,2026-12-26,tournus,6_final (eco),53.2,0,9.1,0,0,10414,125125,70.4,bef59df and the [frozen] table of b0088c5; reset taps with repeaters along a way round the slices; 541 cells added 409 removed 1 resized 2475 nets rerouted; edit route 1234 s; repair route 1221 s; rst_n paths 116.7 ps or more inside the 0.5 ns bound at SS; SIGNOFF PASS (build/signoff/tournus_eco_r2)

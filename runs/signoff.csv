@@ -22,19 +22,20 @@ tournus_eco,bench_hit_latency_cycles,6
 tournus_eco,bench_inv_ack_cycles,4
 tournus_eco,bench_power_from_ns,7463
 tournus_eco,bench_power_to_ns,23110
-tournus_eco,cell_area_um2,1408.91
+tournus_eco,cell_area_um2,1422.42
 tournus_eco,core_area_um2,124184
 tournus_eco,die_area_um2,125125
-tournus_eco,excepted_endpoints,24
-tournus_eco,exceptions,4
-tournus_eco,hold_slack_ns,0.008811
+tournus_eco,excepted_endpoints,84
+tournus_eco,exceptions,8
+tournus_eco,hold_slack_ns,0.009076
+tournus_eco,max_delays_ns,3.55646
 tournus_eco,multicycles,3
 tournus_eco,period_ns,1
-tournus_eco,power_mw,150.819
-tournus_eco,setup_slack_ns,0.053492
-tournus_eco,synth_cells,7563
+tournus_eco,power_mw,150.835
+tournus_eco,setup_slack_ns,0.053217
+tournus_eco,synth_cells,7488
 tournus_eco,timed_endpoints,12723
-tournus_eco,wire_length_um,155287
+tournus_eco,wire_length_um,161855
 tournus_slice,bench_hit_checks_per_ns,4
 tournus_slice,bench_hit_latency_cycles,6
 tournus_slice,bench_inv_ack_cycles,4

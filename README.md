@@ -23,7 +23,7 @@ columns and the logic in the channel between them, and
 `runs/eco-1.1-slice.png` the slice of the 1.1 release run with the ECO's
 254 new cells marked (`make eco-slice-picture`).
 
-## Version 1.2 (in progress)
+## Version 1.2 (signed off, not yet released)
 
 Version 1.2 mends the reset of the handshake ports. In 1.0 and 1.1 the
 assertion of `rst_n` reached `rpN_req_ready` five edges late and
@@ -31,14 +31,25 @@ assertion of `rst_n` reached `rpN_req_ready` five edges late and
 `rst_n` was low were taken and lost, and requests taken at the first edge
 after a four-cycle pulse got no verdict. Version 1.2 is the 1.1 change and
 this mend as one functional ECO on the final 1.0 databases
-(`eco/tournus-1.2.patch`, built by `make signoff` on main). **It is not
-released yet: release 1.1 below stays the current release.**
+(`eco/tournus-1.2.patch`, built by `make signoff` on main). **Both levels of
+1.2 give SIGNOFF PASS in their whole sign-off runs, built in a working
+checkout. Its release run (`make signoff` from a clean checkout of b0088c5)
+had not ended when this was written, so release 1.1 below stays the current
+release until it has.**
 
 | level | state | run |
 |---|---|---|
-| slice `tournus_slice` | **SIGNOFF PASS**, every figure equal to 1.1's: setup +26.9 ps at SS, hold +4.0 ps at FF, 27,805 cells, 254 added, 83 removed, 4,608 nets rerouted, IR 0.340% VDD and 0.295% VSS, 31.8 mW | `signoff run signoff/tournus_slice_eco.toml --record` on the slice's 1.2 ECO, built in a working checkout (`runs/eco-1.2-top.rst`) |
-| top `tournus` | routed by the ECO and **not signed off**: in the ECO's own report at SS the reset path to `rp0_vdt_valid` is 33.6 ps over its 0.5 ns bound and three long-wire buffers in the channels see slews of 293 to 417 ps; its final database, views and whole sign-off run have not been made | the ECO's stages in a working checkout (`runs/eco-1.2-top.rst`) |
-| own checks and hand-off | not run for 1.2 yet (`make eco-scan-check eco-xprop eco-measure eco-handoff`) | |
+| slice `tournus_slice` | **SIGNOFF PASS**, every figure equal to 1.1's: setup +26.9 ps at SS, hold +4.0 ps at FF, 27,805 cells, 254 added, 83 removed, 4,608 nets rerouted, IR 0.340% VDD and 0.295% VSS, 31.8 mW | `signoff run signoff/tournus_slice_eco.toml --record` on the slice's 1.2 ECO (`build/signoff/tournus_slice_eco`, 2026-12-25) |
+| top `tournus` | **SIGNOFF PASS**: setup +53.2 / +149.0 / +196.1 ps and hold +24.5 / +16.5 / +9.1 ps at SS / TT / FF, within the ECO's goal of 5 ps below 1.0's +54.3 and +9.7 ps; 10,414 cells, 541 added, 409 removed, 1 resized, 2,475 nets rerouted; the reset paths from `rst_n` 116.7 ps or more inside their 0.5 ns bound at SS; IR 1.131% VDD and 1.292% VSS; 150.8 mW | `signoff run signoff/tournus_eco.toml --record` on the top's 1.2 ECO with the flow of bef59df and the `[frozen]` table of b0088c5 (`build/signoff/tournus_eco_r2`, 2026-12-26; `runs/eco-1.2-top.rst`) |
+| own checks and hand-off | scan check, X-propagation and activity passed; `make eco-measure` MEASURE PASS (34 pass, 15 information only); `make eco-handoff` built every view of both levels into `build/handoff-1.2` | `make eco-signoff-top` and the runs named in `runs/eco-1.2-top.rst` |
+
+The top's ECO puts each port gate at its port buffer and gives it its own
+tap of `rst_n` at the pin and of the synchronized enable at its register,
+each with repeaters at most 100 um apart along a way round the slices,
+which obstruct every layer that the top routes on (`flow/eco/functional_eco.tcl`).
+`runs/eco-1.2-top.png` shows the routed 1.2 top with the ECO's 541 new
+cells marked (`make eco-top-picture`): the patched register block in the
+band above the slices, and the repeaters down the channels between them.
 
 What changes from 1.1 (`doc/interface.rst`, Resets; `doc/integration.rst`,
 Resets and top budgets):
@@ -201,13 +212,15 @@ Closed in release 1.1 (design review rows E1 to E7):
 
 Open, and weaknesses known:
 
-- Version 1.2's top is not signed off: the reset path to `rp0_vdt_valid`
-  ends 33.6 ps over its 0.5 ns bound at SS after routing, and three
-  long-wire buffers on the reset taps in the channels see slews of 293 to
-  417 ps, because the ECO's repair times those new wires on placement
-  estimates (`runs/eco-1.2-top.rst`; a second repair pass made it 54.5 ps).
-  The own checks and the 1.2 hand-off have not been run. The slice of 1.2
-  is signed off.
+- Version 1.2 is signed off at both levels in a working checkout, and its
+  release run had not ended when this was written. The slice's sign-off run
+  is of the slice's ECO built before bef59df, which changed the ECO's
+  placement only for cells that feed changed output ports; the slice has
+  none, and the release run builds the slice again.
+- The reset taps' repeaters are placed along a way found on a grid round
+  the blocks, not by a router (the ways are 138 to 564 um long). The route
+  kept close enough to them for 116.7 ps of slack at SS, but no check
+  compares a routed wire with its way.
 - The placement probes of the 1.2 top showed that OpenSTA starts a
   `set_max_delay` path at an input's delay after the clock arrival at its
   reference register and ends it at the output delay without one, so the
