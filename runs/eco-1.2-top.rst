@@ -188,6 +188,15 @@ violation (the deck on 255 of 1,275 windows); port skew 42.1 ps; clock slew
 150.8 mW, of which 146.9 mW in the slices and macros. The mutant draw left
 its one known survivor, the equivalent epoch bit (``tb/README.rst``).
 
+The release bars were then run on the same build from a clean checkout of
+acef316 (``/work/relchk``, ``build/`` linked to this build's folder):
+``signoff run signoff/tournus_slice_eco.toml --release -j 5``
+(``build/signoff/release-slice-1.2``, 04:22 to 04:47 UTC) gave **SIGNOFF
+PASS**, 30 passed, ``record`` 19 of 19 items; ``signoff run
+signoff/tournus_eco.toml --release -j 6`` (``build/signoff/release-top-1.2``,
+04:47 to 05:35 UTC) gave **SIGNOFF PASS**, 31 passed, ``record`` 21 of 21
+items, ``levels`` passed.
+
 Own checks and hand-off
 -----------------------
 
@@ -221,4 +230,3 @@ Not done
 - The release run of 1.2 (``make signoff`` from a clean checkout of
   b0088c5 with an empty build folder) started at 02:38 UTC and had not ended
   when this record was written.
-- ``signoff run --release`` has not been run on 1.2.

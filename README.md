@@ -33,7 +33,8 @@ after a four-cycle pulse got no verdict. Version 1.2 is the 1.1 change and
 this mend as one functional ECO on the final 1.0 databases
 (`eco/tournus-1.2.patch`, built by `make signoff` on main). **Both levels of
 1.2 give SIGNOFF PASS in their whole sign-off runs, built in a working
-checkout. Its release run (`make signoff` from a clean checkout of b0088c5)
+checkout, and again in `signoff run --release` from a clean checkout of
+acef316 on that build. Its release run (`make signoff` from a clean checkout of b0088c5)
 had not ended when this was written, so release 1.1 below stays the current
 release until it has.**
 
@@ -212,8 +213,9 @@ Closed in release 1.1 (design review rows E1 to E7):
 
 Open, and weaknesses known:
 
-- Version 1.2 is signed off at both levels in a working checkout, and its
-  release run had not ended when this was written. The slice's sign-off run
+- Version 1.2 is signed off at both levels in a working checkout (and in
+  `signoff run --release` on that build), and its release run had not ended
+  when this was written. The slice's sign-off run
   is of the slice's ECO built before bef59df, which changed the ECO's
   placement only for cells that feed changed output ports; the slice has
   none, and the release run builds the slice again.
