@@ -664,7 +664,8 @@ Resets
 ``rst_n`` resets the whole core domain: slices, context caches, trackers, the
 miss server, the sequencer and its queue, counters, and the divider, which
 stops ``s_axil_aclk`` while the reset is held. The last rising edge of
-``s_axil_aclk`` comes at the latest five ``clk`` cycles after ``rst_n`` falls.
+``s_axil_aclk`` comes at the latest with the sixth rising edge of ``clk`` after
+``rst_n`` falls.
 The register block is then held in reset for four ``axil_clk`` cycles after
 the core leaves reset. After ``rst_n`` every register reads zero except ``ID``
 and ``SLICE_STATUS`` bit 8. The memory contents are kept.
